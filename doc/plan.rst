@@ -1,0 +1,336 @@
+Santorini-DPD specification
+===========================
+
+Santorini-DPD learns the coefficients of the transmit predistorter by indirect learning. It captures 4,096 predistorted transmit samples and 4,096 feedback samples, aligns the feedback to the transmit stream by an integer delay and a gain, builds the odd-order memory-polynomial basis (orders 1, 3, 5 and 7, five memory taps, 20 complex terms), and runs inverse-QR RLS over the aligned samples. The inverse Cholesky factor and the weights are kept in the rotation lanes' two-port banks, the factor in 16-bit block floating point. Coefficient sets leave on the north link.
+
+The block is one flat level, ``santorini_dpd``, on IHP SG13G2. The ports, registers, packets and resets are given in the interface specification (Santorini-DPD interface). This page gives the function and the arithmetic, bit for bit, and the implementation plan that the layout follows.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Macros
+     - Clock
+     - Function
+   * - Capture and alignment
+     - ``dpd_capture``
+     - 8 x RM_IHPSG13_1P_512x64 (``u_tx_bank_0`` to ``_3``, ``u_fb_bank_0`` to ``_3``)
+     - sample_clk, adapt_clk
+     - stream input stages, two asynchronous FIFOs, capture banks, delay search, gain, aligned read ports
+   * - Basis generator
+     - ``dpd_basis``
+     - 2 x RM_IHPSG13_1P_512x64 (``u_low_bank`` for orders 1 and 3, ``u_high_bank`` for 5 and 7)
+     - adapt_clk
+     - odd-order terms of 512 aligned samples, the regressor register
+   * - Rotation lanes
+     - ``dpd_lane``, ``LANES`` copies (``g_lane[k].u_lane``)
+     - 1 x RM_IHPSG13_2P_256x32 each (``u_bank``)
+     - adapt_clk
+     - factor rows and weights, rotation, projection and weight arithmetic
+   * - Rotation-parameter unit
+     - ``dpd_rotparam``
+     - none
+     - adapt_clk
+     - cross-lane sums, running sum, rotation parameters, update schedule, error, coefficient output
+   * - Packet controller
+     - ``dpd_pktctl``
+     - none
+     - adapt_clk
+     - packets, registers, run sequencing, status and events, unit clock enables
+
+``LANES`` is a parameter of ``santorini_dpd`` (default 4, range 2 to 5). SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only through the wrappers ``dpd_sram_512x64``, ``dpd_sram_256x32``, ``dpd_clock_gate``, ``dpd_sync`` and ``dpd_reset_sync``. Every SRAM has its ``A_DLY`` and ``B_DLY`` pins tied to 1, its bit mask to all ones and its BIST pins inactive.
+
+Notation
+--------
+
+Integers are two's complement unless called unsigned. A complex value is a pair of integers (real, imaginary) and every operation below is applied to both parts unless it is written out. Two operations recur:
+
+- rnd(v, f) is v rounded to f fewer fraction bits, half up: (v + 2^(f-1)) >> f with an arithmetic (floor) shift, for f >= 1.
+- sat(v, b) clamps v to the b-bit signed range [-2^(b-1), 2^(b-1) - 1].
+
+A sample is complex with 16-bit parts and 15 fraction bits. The aligned sample index n counts from 0 at the first transmit sample of the capture.
+
+Capture and alignment
+---------------------
+
+A capture stores samples tx(0) to tx(4095) and fb(0) to fb(4095). Samples 2w and 2w + 1 of a stream form word w (sample 2w in bits 31:0), and word w is at address w mod 512 of bank w / 512 of that stream.
+
+The correlation at lag L is C(L) = sum over k = 0 to N - 1 of fb(k + L) conj(tx(k)), with N = ``CORR_LEN``, so that C(L) real = sum of (fb_r tx_r + fb_i tx_i) and imaginary = sum of (fb_i tx_r - fb_r tx_i), exactly. The metric is |C_r| + |C_i| (45 bits unsigned). Lags L0 to L0 + 63 are searched (L0 from ``DELAY_CFG``), and the delay D is the lag with the largest metric, the smallest on a tie. With the force bit set, D = L0 and no search is made (``PEAK`` is then 0). The energies are sum over k < N of |tx(k)|^2 and of |fb(k + D)|^2, each tx_r^2 + tx_i^2 summed exactly, and are reported as bits 43:12.
+
+The aligned feedback is y(n) = sat(rnd(fb(n + D) G, 14), 16) for each part, with G = ``FB_GAIN`` unsigned. The desired sample is d(n) = tx(n). The aligned window holds n = 0 to 4095 - D, and the number of updates U is min(``UPDATE_COUNT``, 4092 - D).
+
+Basis
+-----
+
+For each aligned sample, with p = rnd(y_r^2 + y_i^2, 15) unsigned:
+
+- v1 = y
+- v3 = rnd(v1 p, 15)
+- v5 = rnd(v3 p, 15)
+- v7 = rnd(v5 p, 15)
+- t_o = sat(v_o << h_o, 16) for o = 1, 3, 5, 7, with h_o the order's shift from ``ORDER_SHIFT``
+
+The products are exact (v7 needs 20 bits). The terms of samples 512b to 512b + 511 (block b) are written at address n mod 512, {t3, t1} in the low bank and {t7, t5} in the high bank, each term as I in bits 15:0 and Q in bits 31:16 of its half, t1 and t5 in bits 31:0.
+
+The regressor u(n) has 20 entries. Entry i (1 to 20) is t_o(n - m), with i = 5 o' + m + 1, o' = 0 to 3 for orders 1, 3, 5 and 7 and m = 0 to 4. Coefficient k is entry k + 1. The regressor is cleared at the start of training and shifted once for each sample from 0 on, so u(n) holds samples n to n - 4.
+
+Inverse-QR update
+-----------------
+
+The factor P is lower triangular, 20 x 20, with entries P(i, j) for i >= j (210 entries). The weights w(i) are 20 complex values. With lambda the forgetting factor and L = lambda^-1/2, update n, on the regressor u(n) and the desired d(n), is:
+
+1. a(j) = L sum over i >= j of conj(P(i, j)) u(i), for j = 1 to 20.
+2. S(21) = 1 and S(j) = S(j + 1) + |a(j)|^2 for j = 20 down to 1.
+3. c(j) = sqrt(S(j + 1)/S(j)) and s(j) = a(j)/sqrt(S(j)).
+4. For j = 20 down to 1 and every row i >= j, with x(i) = 0 before column i:
+   x(i) <- c(j) x(i) + s(j) L P(i, j) and P(i, j) <- c(j) L P(i, j) - conj(s(j)) x(i), both from the old values.
+5. e = d - sum of conj(w(i)) u(i), from the weights of update n - 1.
+6. w(i) <- w(i) + x(i) conj(e)/sqrt(S(1)).
+
+Step 4 is the Givens rotation of column j against the gain column, and after column 1 x is the gain vector times sqrt(S(1)). The block computes it in the fixed-point formats that follow.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Value
+   * - Factor entry m(i, j)
+     - 16-bit signed parts, stored in the lane bank (I in bits 15:0)
+     - m 2^(E(i) - 12)
+   * - Row exponent E(i)
+     - 6-bit signed, -32 to 31, in the lane
+     - 
+   * - Pending shift k(i)
+     - -11 to 4, in the lane
+     - applied when the row is next read
+   * - Gain accumulator x(i)
+     - 20-bit signed parts
+     - x 2^(E(i) - 16)
+   * - Weight w(i)
+     - 32-bit signed parts, two bank words (real, then imaginary)
+     - w 2^-24
+   * - c, cl
+     - 18-bit unsigned
+     - 2^-17
+   * - s, sl
+     - 18-bit signed parts
+     - 2^-16
+   * - L (``LAMBDA_ISQRT``)
+     - 18-bit unsigned
+     - 2^-17
+   * - a(j)
+     - 18-bit signed parts
+     - 2^-12
+   * - S(j)
+     - 32-bit unsigned
+     - 2^-24
+   * - R(j), q(j)
+     - 16-bit and 18-bit unsigned
+     - 2^-12 (sqrt S), 2^-17 (1/sqrt S)
+   * - e, eps
+     - 18-bit signed parts
+     - 2^-15
+
+Rotation of one entry
+~~~~~~~~~~~~~~~~~~~~~
+
+Each column j has the parameters c, cl = c L, s and sl = s L. The entry m (after the row's pending shift) and the row's accumulator x become:
+
+- x'_r = sat(rnd(c x_r + ((sl_r m_r - sl_i m_i) << 5), 17), 20)
+- x'_i = sat(rnd(c x_i + ((sl_r m_i + sl_i m_r) << 5), 17), 20)
+- m'_r = sat(((cl m_r << 3) - (s_r x_r + s_i x_i) + g) >> 20, 16)
+- m'_i = sat(((cl m_i << 3) - (s_r x_i - s_i x_r) + g') >> 20, 16)
+
+All products and sums are exact. The factor is rounded stochastically, because with lambda close to 1 the growth of an entry in one update is well under one LSB, and rounding to nearest would remove it. The dither of entry (i, j) in a pass is g = (G + K(i, j)) mod 2^20 for the real part and g' = (g + 2^19) mod 2^20 for the imaginary part. G is bits 19:0 of a 32-bit register that is set to ``0x5EED1234`` when training starts and is stepped once at the start of every pass, the projection-only pass included, by G <- (G >> 1) xor (``0x80200003`` if bit 0 of G is 1, else 0). K(i, j) = floor((i 2654435761 + j 40503) / 128) mod 2^20 is a constant of the entry. The projection-only pass (cl = 2^17, s = 0) writes every entry back exactly, since the dither is below 2^20. A saturation of m' is an overflow: it sets ``STATUS`` bit 10 and fires an assertion in the lane, because three guard bits cover the growth of one pass and it should never happen. x is 0 before the first entry of each row in a pass.
+
+Row exponents
+~~~~~~~~~~~~~
+
+Each row has one exponent, and it changes only between passes. When a row is first read in a pass, its stored mantissas are shifted by its pending shift k as they are read (rnd(m, k) for k > 0, m << -k for k < 0), and E(i) becomes E(i) + k. After the row's last entry has been written, the lane takes M as the largest of |m'_r| and |m'_i| over the row's written entries and sets k = msb(M) - 11 (0 when M = 0), where msb is the position of the highest set bit, and then limits k so that E(i) + k stays within -32 to 31. The projection in step 1 of the next update therefore still sees the scale at which the entries were written.
+
+Projection
+~~~~~~~~~~
+
+The projection of update n + 1 is taken from the write stage of update n. Each written entry m' of row i is multiplied by the next regressor u = u(n + 1, i):
+
+- t_r = m'_r u_r + m'_i u_i, t_i = m'_r u_i - m'_i u_r
+- the term is t << (E(i) - 3) when E(i) >= 3, else t >> (3 - E(i)) (floor), where E(i) is the row's exponent in the pass that wrote m'
+- a term outside [-2^39, 2^39) is clamped there and flags the column
+
+A(j) is the exact sum of the terms of column j over all rows and lanes, and a(j) = rnd(A(j) L, 29) per part, clamped to 18 bits (a clamp flags the column).
+
+Running sum and parameters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- S(21) = 2^24, and S(j) = S(j + 1) + a_r(j)^2 + a_i(j)^2 for j = 20 down to 1, one column a cycle, in a 32-bit unsigned saturating adder (2^32 - 1 when the exact sum is larger). A saturated sum or a flagged column sets the update's saturation flag.
+- R(j) = floor(sqrt(S(j))) and q(j) = floor(2^29/R(j)) for j = 1 to 21.
+- c(j) = min(2^17, rnd(R(j + 1) q(j), 12)), s(j) = rnd(a(j) q(j), 13), cl(j) = rnd(c(j) L, 17) and sl(j) = rnd(s(j) L, 17).
+- r1 = q(1).
+
+An update with its saturation flag set is not dropped, since the projection of the next update has already been taken from it. It runs as a pass with c = cl = 2^16 (one half), s = sl = 0 and eps = 0, so that it halves the factor, leaves the weights alone and keeps the next projection, the exponents and the snapshot consistent, and it is counted in ``DISCARDS``. Repeated saturation therefore shrinks the factor until the sum fits.
+
+Error and weights
+~~~~~~~~~~~~~~~~~
+
+The error of update n + 1 is taken from the weight write stage of update n:
+
+- Y = exact sum over i of conj(w(i)) u(n + 1, i), with real part w_r u_r + w_i u_i and imaginary part w_r u_i - w_i u_r
+- e = sat(rnd((d << 24) - Y, 24), 18) with d = d(n + 1)
+- eps_r = sat(rnd(e_r r1, 17), 18) and eps_i = sat(rnd(-e_i r1, 17), 18), so eps = conj(e) r1, with r1 of update n + 1
+
+The weight of row i in update n, once x(i) is final after column 1:
+
+- z_r = x_r eps_r - x_i eps_i and z_i = x_r eps_i + x_i eps_r
+- dw = z << (E(i) - 7) when E(i) >= 7, else rnd(z, 7 - E(i))
+- w' = sat(w + dw, 32), computed exactly
+
+The coefficient beat carries real part sat(rnd(w_r, 4), 24) and imaginary part sat(rnd(-w_i, 4), 24).
+
+Run sequence
+~~~~~~~~~~~~
+
+- A fresh start writes m(i, i) = m0 and all other entries 0, E(i) = e0 and k(i) = 0 for every row, and w = 0, from ``INIT_FACTOR``. The factor-valid flag is set when this is done, and it is cleared only by the adapter reset.
+- Training begins with the basis of block 0, the regressor cleared and shifted with samples 0 to 4, and a projection-only pass. This pass runs with c = cl = 2^17, s = sl = 0 and eps = 0, so it writes every entry back with its pending shift applied and chooses new exponents, writes the weights back unchanged, and gives the projection and the error for update 0 on u(4). A continued run thus starts from exactly the stored state, and nothing computed in an earlier run is used.
+- Update k (k = 0 to U - 1) runs on sample n = 4 + k, and its pass projects u(n + 1). The last pass projects a cleared regressor, and its projection is not used.
+- The basis of block b + 1 is generated when the regressor has taken the last sample of block b, and training waits for it at the pass boundary.
+- After update k, if k + 1 is a multiple of ``SNAP_INTERVAL`` (not 0) or k + 1 = U, the weights written by that pass form a coefficient set.
+
+Schedule
+--------
+
+A pass visits every factor entry once and every weight once. The lanes run in lockstep from one slot counter in ``dpd_rotparam``. Columns are visited from 20 down to 1. Column j occupies the same span of slots in every lane, long enough for the lane with the most rows at or below j and at least three slots, because the gain accumulator of a row returns three cycles after it enters the rotation pipeline. Within a column the rows are taken in a fixed order, so that consecutive entries of one row are at least three slots apart. Ten weight slots (two words for each weight of a lane with five rows) follow column 1, and the error partial sums are taken from them.
+
+Rows are assigned to lanes so that every lane holds 210/``LANES`` entries within two. At four lanes the assignment is the one in ``dpd_sched_pkg``, which is generated by ``rtl/gen_schedule.py`` together with each lane's slot table. The projection partial sums of column j leave every lane in the same cycle, so ``dpd_rotparam`` adds them in a plain adder tree.
+
+The rotation-parameter bus carries, each slot, the column's c, cl, s and sl, eps, the slot number and the pass kind, registered at the output of ``dpd_rotparam`` and again at the input of each lane. A lane's input register holds only its own rows' regressor entries.
+
+The next pass starts when the current pass has issued its last slot and the parameter table holds every column of the next update, with r1 and the saturation flag. At four lanes the schedule gives about 80 issue slots and the parameter pipeline adds about 40 cycles after column 1, so an update takes about 120 cycles against the limit of 600/``LANES`` = 150.
+
+Factor loop
+~~~~~~~~~~~
+
+The loop from a bank read to its write-back is six cycles: address register, SRAM read with the read register at the macro's output, two arithmetic stages, rounding and saturation, write register. The write-back of an entry is in the bank before the same entry is read by the next pass, because a pass is longer than six slots. The gain accumulator loop (arithmetic stages and rounding) is three cycles.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Domain
+   * - adapt_clk
+     - ``adapt_clk``, south
+     - 130 MHz (7.692 ns), setup uncertainty 0.23 ns
+     - 25 MHz (40 ns)
+     - everything but the sample side
+   * - sample_clk
+     - ``sample_clk``, west
+     - 122.88 MHz (8.138 ns), setup uncertainty 0.245 ns
+     - 25 MHz (40 ns)
+     - stream input stages, FIFO write sides, sample-side capture state
+
+Hold uncertainty is 0.05 ns. The functional mode ``func`` has the two clocks asynchronous. Every crossing (FIFO Gray pointers and data words, the start handshake, the held status code and its valid, the reset requests) goes through a ``dpd_sync`` two-stage synchronizer or is qualified by one, and is bounded in the constraints by a maximum delay with a hold false path. In the scan shift mode ``shift`` both clocks run in phase at 25 MHz and are timed together.
+
+The start reaches the sample side by a four-phase handshake. It is issued only while the synchronized capture-ready level is high. The sample side then starts both streams in the same cycle. Its status (valid dropped on either stream, capture done) crosses as a held code with one synchronized valid.
+
+The sample domain's reset is the sample reset synchronizer applied to (``sample_rst_n`` and ``adapt_rst_n``), so either reset asserts it asynchronously and it is released by sample_clk. On the adapter side, ``adapt_rst_n`` clears everything asynchronously, and ``sample_rst_n`` reaches the adapter side only through a ``dpd_sync`` synchronizer, whose output clears the capture logic there synchronously (FIFO read sides, handshake, capture sequencer and bank controls). The adapter-side capture logic is therefore never changed asynchronously while it runs.
+
+Clock gating is used throughout. The adapter trunk ends in root gates, one for each unit and lane, enabled by the packet controller's sequencer, and synthesis infers register-level gates below them. The sample domain has its own gate, opened only for a capture. Between runs only the trunk, the packet controller and the synchronizers toggle. Each SRAM clock pin has its own tap about 0.5 ns ahead of the registers at its pins.
+
+Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched after placement. One chain carries the sample-domain flops first and joins the adapter flops through a lockup latch. ``scan_en`` enables every clock gate. ``test_mode`` bypasses the reset synchronizers, forces the internally derived resets (the synchronized sample reset on the adapter side) inactive, and holds every SRAM's enable low.
+
+Unit interfaces
+---------------
+
+The units meet at registered boundaries. Signals are active high and on adapt_clk unless named otherwise.
+
+.. list-table:: ``dpd_pktctl`` to the other units
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - To
+     - Meaning
+   * - ``cfg_*``
+     - 
+     - all
+     - the shadowed training registers, stable during a run
+   * - ``capture_start``, ``capture_done``, ``capture_abort``, ``capture_ready``
+     - 1
+     - capture
+     - start pulse, done pulse, abort pulse, ready level
+   * - ``align_start``, ``align_done``
+     - 1
+     - capture
+     - pulses; the results (delay, peak, energies) are held by the capture unit
+   * - ``train_start``, ``train_fresh``, ``train_done``
+     - 1
+     - rotparam
+     - start pulse with its kind, done pulse after the last set has left
+   * - ``init_start``, ``init_done``
+     - 1
+     - rotparam
+     - fresh factor write, run by the lanes during the capture
+   * - ``enable_capture``, ``enable_basis``, ``enable_lanes``, ``enable_rotparam``, ``enable_sample``
+     - 1
+     - top
+     - root clock gate enables
+
+.. list-table:: ``dpd_basis``, ``dpd_capture`` and ``dpd_rotparam``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From, to
+     - Meaning
+   * - ``block_start``, ``block_index``, ``block_done``
+     - 1, 3, 1
+     - rotparam to basis
+     - generate the basis of block b (samples 512b to 512b + 511 that lie in the window)
+   * - ``y_request``, ``y_first``, ``y_count``
+     - 1, 12, 10
+     - basis to capture
+     - stream y(n) from n = ``y_first``
+   * - ``y_valid``, ``y_ready``, ``y_data``
+     - 1, 1, 32
+     - capture to basis
+     - aligned, gain-scaled feedback samples in order
+   * - ``shift_valid``, ``shift_index``, ``shift_clear``
+     - 1, 12, 1
+     - rotparam to basis
+     - shift the regressor with sample n, or clear it
+   * - ``regressor``
+     - 640
+     - basis to lanes
+     - u, entry i in bits 32i - 1 to 32i - 32, held between shifts
+   * - ``desired_request``, ``desired_index``
+     - 1, 12
+     - rotparam to capture
+     - read d(n)
+   * - ``desired_valid``, ``desired_data``
+     - 1, 32
+     - capture to rotparam
+     - d(n), four cycles after the request
+
+The lane command bus and the lanes' partial sums are private to ``dpd_rotparam`` and ``dpd_lane`` and are given by the slot tables of ``dpd_sched_pkg``.
+
+Sizes and floorplan
+-------------------
+
+The 512x64 macros are 784.48 x 191.34 um (0.150 mm2) and the 256x32 two-port banks 702.83 x 136.97 um (0.096 mm2), so the fourteen macros take 1.885 mm2. Utilization is the standard-cell area of the final layout (fill excluded, clock tree and repair buffers included) over the core area less the macros' area, and is 58% in revision A. The core is sized from the projected final area: the synthesized cell area with scan flops, plus 20% for the clock tree and repair, plus the hold reserve. The outline is 1.3 times as wide as it is high, and the north strip of revision B is 6% of the height.
+
+Data flows from west to east. The capture banks stand in a column at the west edge as facing pairs, transmit pairs above and feedback pairs below a central channel where the west pins enter and the input stages and FIFOs sit. The basis banks lie side by side along the south edge east of that column, pins facing north. The lane banks stand in a column along the east edge, each facing its lane's logic, which runs west toward ``dpd_rotparam`` at the centre. The coefficient output stage is by the north pins and the packet controller by the south pins. Macros are unrotated or mirrored about x. No macro or halo enters the north strip, and no west or east pin lies in it.
+
+The grid has Metal1 rails, TopMetal1 straps north to south that are the block's supply pins, and Metal5 straps east to west, with via stacks at every crossing. Over each SRAM the Metal5 straps are placed from its pin bands, so that they cross VDD! within its band at the pin edge as well as VDDARRAY! and VSS!. Signals use Metal1 to Metal5, and nothing uses TopMetal2.

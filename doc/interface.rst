@@ -302,12 +302,12 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on writes. Tra
      - ``UPDATES``
      - R
      - 0
-     - 12:0 updates run by the last run
+     - 12:0 updates of the current or last run, written when its training starts
    * - ``0x15``
      - ``DISCARDS``
      - R
      - 0
-     - 15:0 updates of the last run whose running sum saturated (saturating count)
+     - 15:0 updates of the last run whose saturation flag was set (a saturated running sum or a clamped projection, saturating count)
    * - ``0x16``
      - ``SETS``
      - R
@@ -345,13 +345,13 @@ Every other address is unmapped.
    * - 5
      - capture ready (sample side idle, both FIFOs empty)
    * - 6
-     - transmit ``tvalid`` dropped during the last capture
+     - transmit ``tvalid`` was low in some cycle between the first and the last stored sample of the last capture
    * - 7
      - feedback ``tvalid`` dropped during the last capture
    * - 8
      - last capture aborted by a sample reset
    * - 9
-     - last run's update count was clipped to the aligned window
+     - the current or last run's update count was clipped to the aligned window (written when training starts)
    * - 10
      - a lane mantissa saturated in the last run
 

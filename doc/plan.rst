@@ -149,7 +149,7 @@ Each column j has the parameters c, cl = c L, s and sl = s L. The entry m (after
 - m'_r = sat(((cl m_r << 3) - (s_r x_r + s_i x_i) + g) >> 20, 16)
 - m'_i = sat(((cl m_i << 3) - (s_r x_i - s_i x_r) + g') >> 20, 16)
 
-All products and sums are exact. The factor is rounded stochastically, because with lambda close to 1 the growth of an entry in one update is well under one LSB, and rounding to nearest would remove it. The dither of entry (i, j) in a pass is g = (G + K(i, j)) mod 2^20 for the real part and g' = (g + 2^19) mod 2^20 for the imaginary part. G is bits 19:0 of a 32-bit register that is set to ``0x5EED1234`` when training starts and is stepped once at the start of every pass, the projection-only pass included, by G <- (G >> 1) xor (``0x80200003`` if bit 0 of G is 1, else 0). K(i, j) = floor((i 2654435761 + j 40503) / 128) mod 2^20 is a constant of the entry. The projection-only pass (cl = 2^17, s = 0) writes every entry back exactly, since the dither is below 2^20. A saturation of m' is an overflow: it sets ``STATUS`` bit 10 and fires an assertion in the lane, because three guard bits cover the growth of one pass and it should never happen. x is 0 before the first entry of each row in a pass.
+All products and sums are exact. The factor is rounded stochastically, because with lambda close to 1 the growth of an entry in one update is well under one LSB, and rounding to nearest would remove it. The dither of entry (i, j) in a pass is g = (G + K(i, j)) mod 2^20 for the real part and g' = (g + 2^19) mod 2^20 for the imaginary part. G is bits 19:0 of a 32-bit register that is set to ``0x5EED1234`` when training starts and is stepped once at the start of every pass, the projection-only pass included, by G <- (G >> 1) xor (``0x80200003`` if bit 0 of G is 1, else 0). K(i, j) = floor((i 2654435761 + j 40503) / 128) mod 2^20 is a constant of the entry. The projection-only pass (cl = 2^17, s = 0) writes every entry back exactly, since the dither is below 2^20. A saturation of m' is an overflow and sets ``STATUS`` bit 10. Three guard bits cover the growth of one pass, so it can happen only in a row whose exponent is held at 31 by its limit (for example a fresh factor at exponent 31 and silent input), and the lane asserts that no other row saturates. s and sl always fit in 18 bits, and cl in 18 bits unsigned, for every value of L. x is 0 before the first entry of each row in a pass.
 
 Row exponents
 ~~~~~~~~~~~~~

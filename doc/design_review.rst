@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows DR-1 to DR-19 come from the review of the plan, and rows SR-1 to SR-6 from a second reading of it. Test names are the testbench runs (``+test=NAME``) and the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - A separate projection pass that re-reads every entry needs at least 130 cycles an update at four lanes, and 159 with a six-cycle accumulator return, over the 150 limit.
+     - high
+     - The projection of update n + 1 is taken from the write stage of update n, so each entry is read once an update.
+     - ``workload`` run (``FIGURE update_cycles``, held to 150 by the limits)
+   * - DR-2
+     - A row exponent that rises in mid-pass leaves the row's earlier entries at the old scale.
+     - high
+     - Exponents change only between passes, three guard bits cover one pass, and the next exponent is applied as a read-side shift.
+     - lane overflow assertion; ``exponent`` and ``continued`` runs against the model
+   * - DR-3
+     - An adapter reset in mid-capture leaves the sample side running, and a one-cycle start pulse can be missed by sample_clk.
+     - high
+     - FIFOs, handshake and sample-side state form one capture reset group asserted by either reset; the start is a four-phase handshake issued only while the sample side reports idle and empty.
+     - ``reset_adapt``, ``reset_sample`` and ``reset_both`` runs
+   * - DR-4
+     - After an adapter reset the row exponents are lost while the mantissas persist, and a continued run would use a wrong factor.
+     - high
+     - Factor-valid flag cleared by the adapter reset; a continued start while it is clear is answered NO_FACTOR.
+     - ``nofactor`` run and the continued start after each reset
+   * - DR-5
+     - Eight stacked capture banks with 80 um channels do not fit below the north strip of a core sized from the first synthesis.
+     - high
+     - Core sized from the projected final area; the floorplan script checks every macro against the strip.
+     - floorplan check in CI
+   * - DR-6
+     - A core sized at 58% from first-synthesis area ends far above 58% after scan, tree, repair and hold cells.
+     - high
+     - Core sized from synthesis with scan flops plus 20% plus the hold reserve, and confirmed on a placed trial.
+     - utilization script at placement, after the tree and on the final layout
+   * - DR-7
+     - The 512x64 read path leaves 0.3 ns, and leaf-to-leaf skew can take it.
+     - medium
+     - Each SRAM clocked from its own tap about 0.5 ns ahead of its pin registers.
+     - slow-corner timing after the tree; skew report at SRAM clock pins
+   * - DR-8
+     - Metal5 straps at a regular pitch can miss the VDD! band of a 512x64.
+     - medium
+     - Metal5 straps placed per SRAM from its pin bands; via stacks at every crossing.
+     - sign-off grid and ir checks; floorplan check of the straps over each band
+   * - DR-9
+     - The regressor register in the basis banks' pin channel needs twice the rows there, and a full copy in every lane adds 2,560 flops.
+     - medium
+     - Regressor on the engine side; each lane registers only its own rows' entries.
+     - placement density map; cell count per unit
+   * - DR-10
+     - 4,096 updates with a delay of 40 pair transmit samples with feedback beyond the window.
+     - medium
+     - Update count bounded by the aligned window, clipped and reported in ``STATUS``.
+     - ``clip`` run
+   * - DR-11
+     - The first update of a run uses the parameter table, error and regressor left from the previous run.
+     - medium
+     - Run prologue: regressor cleared and shifted, a projection-only pass and the first error.
+     - ``continued`` run against the model
+   * - DR-12
+     - With ``coef_ready`` low mid-set, the rest of the set would carry later weights.
+     - medium
+     - Snapshot buffer filled from the weight write stage; training stalls at the next snapshot while it is busy.
+     - ``backpressure`` run
+   * - DR-13
+     - A silent stretch grows the factor until the running sum saturates, and a non-unitary rotation then makes it diverge.
+     - medium
+     - An update whose sum saturated runs as a halving pass and is counted (see SR-2 and SR-3).
+     - ``saturation`` run against the model
+   * - DR-14
+     - Internally derived resets pass through scanned synchronizers and clear flops of the same chain during shift.
+     - medium
+     - ``test_mode`` forces every internally derived reset inactive.
+     - scan shift simulation of every chain
+   * - DR-15
+     - A write whose ``tlast`` comes early writes the next header into a register.
+     - medium
+     - Framing by ``tlast`` alone; a write is applied at ``tlast`` only when the count matches.
+     - ``packets`` run
+   * - DR-16
+     - A forgetting-factor write during training changes the scale between overlapping updates.
+     - medium
+     - Training registers shadowed at run start; writes and starts during a run answered BUSY.
+     - ``packets`` run
+   * - DR-17
+     - FIFO data words cross with no exception, so timing sees edges 2 ps apart.
+     - medium
+     - Every crossing, data words included, bounded by a maximum delay with a hold false path.
+     - sign-off timing and crossings in the functional mode
+   * - DR-18
+     - Revision B stitched again by placement would change the chain order.
+     - low
+     - Revision B keeps revision A's chain order and is proved equivalent with scan held off.
+     - equivalence of revision B with the frozen netlist; scan shift simulation of revision B
+   * - DR-19
+     - The throughput limit of 150 cycles holds for four lanes only.
+     - low
+     - The limit is 600/``LANES`` and is locked again if ``LANES`` changes.
+     - as DR-1
+   * - SR-1
+     - Training minimizes d - w^H u, so the trained filter applies conj(w). Sending w to a predistorter that computes the sum of coefficient times term turns d = j y into an output of -j y.
+     - high
+     - The link carries conj(w), and the interface specification states that the predistorter uses no conjugation.
+     - model test of one active term with d = j y; every coefficient set of the testbench is compared with the model's
+   * - SR-2
+     - With the saturated update discarded, a factor that grew over a long silent stretch saturates every later sum, and adaptation never resumes until a fresh start.
+     - high
+     - A saturated update halves the factor (c = cl = 1/2, s = 0), so repeated saturation shrinks it until the sum fits.
+     - ``saturation`` run (discards followed by recovery) against the model
+   * - SR-3
+     - After a discarded update the projection of the next update was already taken from the rejected rotation, and a last discarded update leaves the snapshot unfilled.
+     - high
+     - A saturated update still runs as a full pass with s = 0 and eps = 0 and writes factor and weights back, so projection, exponents and snapshot stay consistent.
+     - ``saturation`` run against the model
+   * - SR-4
+     - A sample reset cleared adapter-clock capture logic asynchronously while the adapter-side sequencer ran.
+     - high
+     - The sample reset reaches the adapter side only through a synchronizer, whose output clears the adapter-side capture logic synchronously; only the adapter reset clears it asynchronously.
+     - ``reset_sample`` run, with the reset swept over every cycle of the start handshake
+   * - SR-5
+     - A projection-only prologue that writes nothing back loses a pending exponent shift, so a continued run starts with a row at twice its value.
+     - high
+     - The prologue pass writes every entry back with its pending shift applied and chooses new exponents.
+     - ``continued`` run whose first run ends with a pending shift, against the model
+   * - SR-6
+     - Rounding to nearest removes the forgetting-factor growth of the diagonal, which is under one LSB an update when lambda is close to 1.
+     - medium
+     - The factor is rounded stochastically with a specified pseudo-random dither, so sub-LSB growth is kept on average and the model matches the RTL.
+     - model convergence run; every coefficient set of the testbench against the model

@@ -198,7 +198,7 @@ A request is checked at its last word. It is dropped, counted in ``BAD_PACKETS``
      - BAD_OPCODE
      - an unknown opcode
 
-The checks are made in the order of the table, so a packet that is both too long and busy is answered ``BAD_FRAME``.
+The checks are made in this order: the marker (BAD_FRAME), the opcode (BAD_OPCODE, whatever the count and length), the count and length (BAD_FRAME), then BUSY, BAD_ADDRESS, NOT_READY, NO_FACTOR and BAD_CONFIG. So a packet that is both too long and busy is answered BAD_FRAME, and a write of ``STATUS`` and ``DELAY_CFG`` during a run is answered BUSY. Only BAD_FRAME and BAD_OPCODE packets are counted in ``BAD_PACKETS``. Requests are taken one at a time: a request is checked one or two cycles after its last word, and the next one is not checked while a response is still leaving.
 
 An event packet is a header (opcode ``0xE``, count 1) and one data word. Events are sent only between packets, and a pending event goes ahead of a pending response at a packet boundary. At most one event of each code is pending, and a second one of the same code before the first has left is merged into it (its data word is the later one).
 
@@ -218,7 +218,7 @@ An event packet is a header (opcode ``0xE``, count 1) and one data word. Events 
 Registers
 ---------
 
-Registers are 32 bits wide. Unused bits read as 0 and are ignored on writes. Training registers are copied into shadow registers when a run starts, so a run uses the values of its start, and writing them during a run is refused with BUSY.
+Registers are 32 bits wide. Unused bits read as 0 and are ignored on writes. A write of a training register during a run is refused with BUSY, so a run uses the values of its start and the training registers need no shadow copies.
 
 .. list-table::
    :header-rows: 1

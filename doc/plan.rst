@@ -266,7 +266,7 @@ The units meet at registered boundaries. Signals are active high and on adapt_cl
    * - ``cfg_*``
      - 
      - all
-     - the shadowed training registers, stable during a run
+     - the training registers, stable during a run because writes to them are refused
    * - ``capture_start``, ``capture_done``, ``capture_abort``, ``capture_ready``
      - 1
      - capture

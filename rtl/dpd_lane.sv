@@ -37,6 +37,7 @@ module dpd_lane #(
   typedef struct packed {
     logic                  active;
     logic                  init;
+    logic                  load;
     logic                  valid;
     logic                  weight;
     logic                  part;
@@ -143,6 +144,7 @@ module dpd_lane #(
   always_comb begin
     step0.active = command_valid;
     step0.init = command_init;
+    step0.load = command_load;
     step0.valid = command_valid & entry[16];
     step0.weight = entry[15];
     step0.part = entry[14];
@@ -196,7 +198,8 @@ module dpd_lane #(
     end
   end
 
-  // own regressor entries
+  // own regressor entries, taken when slot 0 reaches the projection so that the
+  // previous pass, which may still be in the pipeline, keeps its own
 
   logic signed [15:0] entry_u_real [ROWS];
   logic signed [15:0] entry_u_imag [ROWS];
@@ -207,7 +210,7 @@ module dpd_lane #(
         entry_u_real[r] <= '0;
         entry_u_imag[r] <= '0;
       end
-    end else if (command_load) begin
+    end else if (step[4].load) begin
       for (int r = 0; r < ROWS; r++) begin
         entry_u_real[r] <= regressor[32*lane_row(LANES, LANE, r)-17 -: 16];
         entry_u_imag[r] <= regressor[32*lane_row(LANES, LANE, r)-1 -: 16];
@@ -463,6 +466,28 @@ module dpd_lane #(
       saturated6 <= step[5].valid & ~step[5].init & ~step[5].weight & m_saturated;
     end
   end
+
+  // stalls only spread the entries of a row, and a bank word is read only after its write-back has landed
+
+  logic accumulator_hazard;
+  logic read_hazard;
+
+  always_comb begin
+    accumulator_hazard = 1'b0;
+    for (int n = 3; n <= 4; n++) begin
+      if (step[n].valid && !step[n].init && !step[n].weight && step[n].rank == step[2].rank)
+        accumulator_hazard = 1'b1;
+    end
+    read_hazard = write_enable && write_address == address[1];
+    for (int n = 2; n <= 5; n++) begin
+      if (step[n].valid && address[n] == address[1]) read_hazard = 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    step[2].valid && !step[2].init |-> !accumulator_hazard);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    read_enable |-> !read_hazard);
 
   // only a row held at the top exponent can outgrow its guard bits
   always @(posedge clk) begin

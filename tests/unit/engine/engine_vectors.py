@@ -63,6 +63,9 @@ RUNS = (
     # silent capture from a factor at the top exponent, whose mantissas grow into saturation
     dict(CTRL=1, UPDATE_COUNT=60, SNAP_INTERVAL=0, LAMBDA_ISQRT=0x20a00,
          INIT_FACTOR=(31 << 16) | 0x4000, silent=True),
+    # a set after every update over a slow link, so that the weight slots wait for the snapshot buffer
+    dict(CTRL=1, UPDATE_COUNT=30, SNAP_INTERVAL=1, LAMBDA_ISQRT=0x20293,
+         INIT_FACTOR=0x0800, slow_link=True),
 )
 
 
@@ -107,8 +110,9 @@ def main():
     with open(args.out / "runs.hex", "w") as handle:
         handle.write(f"{len(RUNS):08x}\n")
         for run in RUNS:
-            regs = {name: value for name, value in run.items() if name != "silent"}
+            regs = {name: value for name, value in run.items() if name not in ("silent", "slow_link")}
             silent = run.get("silent", False)
+            slow_link = run.get("slow_link", False)
             if silent:
                 result = model.run(quiet, quiet, dict(common, **regs), record=True)
             else:
@@ -121,7 +125,8 @@ def main():
             fields = (
                 1 - ((regs["CTRL"] >> 1) & 1), result.updates, regs["SNAP_INTERVAL"], regs["LAMBDA_ISQRT"],
                 word(regs["INIT_FACTOR"], 16), (regs["INIT_FACTOR"] >> 16) & 0x3F,
-                result.discards, result.sets, int(result.overflow), len(run_beats), int(silent),
+                result.discards, result.sets, int(result.overflow), len(run_beats),
+                int(silent) | (int(slow_link) << 1),
             )
             for value in fields:
                 handle.write(f"{value:08x}\n")

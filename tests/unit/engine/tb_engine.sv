@@ -207,6 +207,7 @@ module tb_engine;
   // basis generator stand-in: block generation, regressor shifts three cycles after the request
 
   logic silent = 1'b0;
+  logic slow_link = 1'b0;
   int   generated_block = -1;
   int  block_timer = 0;
   int  shift_timer = 0;
@@ -269,7 +270,7 @@ module tb_engine;
   int beat_errors = 0;
 
   always @(posedge clk) begin
-    coef_ready <= ($urandom % 8) != 0;
+    coef_ready <= slow_link ? ($urandom % 8) == 0 : ($urandom % 8) != 0;
     if (coef_valid && coef_ready) begin
       if (coef_data !== beats[beat_count]) begin
         beat_errors++;
@@ -320,6 +321,7 @@ module tb_engine;
       cfg_init_exponent = runs[base + 5];
       expected_beats += runs[base + 9];
       silent = runs[base + 10][0];
+      slow_link = runs[base + 10][1];
 
       if (fresh) begin
         @(negedge clk);

@@ -1,0 +1,44 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures are at the slow corner unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell util.
+   * - R01 trial synthesis, 4 lanes
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 209,791
+     - 
+   * - R01 trial synthesis, 2 lanes
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 148,498
+     - 
+   * - R02 first placement
+     - detailed placement
+     - -0.55
+     - -4.01
+     - -0.67 (ideal clocks)
+     - 
+     - 
+     - 137,512
+     - 63.2%

@@ -54,6 +54,9 @@
   "bench": {
     "top": "santorini_dpd_tb",
     "files": [
+      "tb/santorini_dpd_tb_if.sv",
+      "tb/santorini_dpd_tb_pkg.sv",
+      "tb/santorini_dpd_tb_handshake.sv",
       "tb/santorini_dpd_tb.sv"
     ],
     "inc": [],
@@ -61,8 +64,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +case=workload +seed=1",
+      "+test=packets +case=short +seed=2",
+      "+test=backpressure +case=clip +seed=3",
+      "+test=model +case=continued +between=sample +coef_ready=70 +out_ready=60 +in_gap=20 +seed=4",
+      "+test=model +case=saturation +coef_ready=50 +stream_tail=300 +seed=5",
+      "+test=model +case=exponent +out_ready=50 +in_gap=30 +seed=6",
+      "+test=config +seed=7",
+      "+test=reset_adapter +case=short +seed=8",
+      "+test=reset_sample +case=short +seed=9",
+      "+test=reset_sweep +case=short +seed=10",
+      "+test=random_start +case=short +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=random_start +case=exponent +power_both +seed=13 +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -163,7 +163,7 @@ A packet is a sequence of 32-bit words on ``pkt_in`` or ``pkt_out``, framed by `
      - number of registers, 1 to 32
      - number of data words that follow
 
-A write request carries ``count`` data words after its header, written to ``count`` consecutive registers from the first address. A read request is its header alone. The block answers every request packet with exactly one response packet. A write response has no data words. A read response with status OK carries ``count`` data words, the registers in address order. Responses leave in request order.
+A write request carries ``count`` data words after its header, written to ``count`` consecutive registers from the first address. A read request is its header alone. The block answers every request packet with exactly one response packet. A write response has no data words. A read response with status OK carries ``count`` data words, the registers in address order. A refused request (BUSY, BAD_ADDRESS, NOT_READY, NO_FACTOR, BAD_CONFIG) is answered with its own response opcode and count 0. Responses leave in request order.
 
 A request is checked at its last word. It is dropped, counted in ``BAD_PACKETS`` and answered with an error response (opcode ``0xF``, status ``BAD_FRAME``, the header's tag bits, count 0) when its first word lacks the marker, when ``tlast`` comes before the last data word that ``count`` implies, when it comes after it, or when ``count`` is 0 or over 32. A request with the marker and another opcode is answered by an error response with status ``BAD_OPCODE`` once its ``tlast`` arrives, and is counted likewise. A write is applied at its last word, and only if every check passes, so a dropped or refused write changes no register.
 
@@ -210,7 +210,7 @@ An event packet is a header (opcode ``0xE``, count 1) and one data word. Events 
      - Data word
    * - ``0x01``
      - RUN_DONE
-     - the ``STATUS`` register at the end of the run
+     - the ``STATUS`` register after the run has ended (run-active bit and phase clear)
    * - ``0x02``
      - RUN_ABORTED
      - the ``STATUS`` register after a capture was cut short by a sample reset
@@ -365,7 +365,7 @@ A run goes through these phases:
 1. Capture. Both streams start in the same sample_clk cycle and each stores its next 4,096 valid samples. A fresh start writes the initial factor into the lanes meanwhile.
 2. Alignment. Unless the delay is forced, the lags from the first lag to the first lag plus 63 are ranked by the correlation metric, and the delay is the lag with the largest metric, the smallest lag on a tie. The energies are measured over the window at that delay.
 3. Training. The number of updates is the smaller of ``UPDATE_COUNT`` and 4,092 less the delay, and ``STATUS`` bit 9 is set when the request was larger. Coefficient sets are sent after every ``SNAP_INTERVAL`` updates and always after the last one.
-4. The run ends when the last set has been accepted on the coefficient link. A RUN_DONE event follows.
+4. The run ends when the last set has been accepted on the coefficient link and no read response with data is leaving, so that a read never returns values of two runs. The result registers are written and a RUN_DONE event is raised then, and no request is checked until the event is pending, so it leaves ahead of any later response.
 
 A run with an update count of 0 runs the projection-only pass alone and sends the weights as stored.
 
@@ -414,7 +414,7 @@ A sample reset during a capture aborts the run: ``STATUS`` bit 8 is set, the run
 
 Each reset must be held low for at least 4 cycles of sample_clk (32.6 ns). This covers the adapter-side synchronizer of the sample reset (two adapt_clk cycles plus one for the clear), and both reset synchronizers. After the release, the adapter side accepts its first packet word in the third adapt_clk cycle, and capture ready rises once the sample side's idle level has crossed (about six cycles of the slower clock). A start refused with NOT_READY in between may be repeated.
 
-While the logic behind a port is in reset, ``pkt_in_tready``, ``pkt_out_tvalid`` and ``coef_valid`` are low and no sample is captured. The block may be reset with either clock stopped. An adapter reset with sample_clk stopped leaves the sample side in reset until two sample_clk edges after both resets are high.
+The block must be reset after power-up, and its outputs are undefined before the first reset. While the logic behind a port is in reset, ``pkt_in_tready``, ``pkt_out_tvalid`` and ``coef_valid`` are low and no sample is captured. The block may be reset with either clock stopped. An adapter reset with sample_clk stopped leaves the sample side in reset until two sample_clk edges after both resets are high.
 
 Requests that meet
 ------------------

@@ -84,6 +84,8 @@ module dpd_pktctl (
   logic [4:0]  response_address;
   logic [5:0]  response_count;
   logic        response_busy;
+  logic        run_finishing;
+  logic        check_hold;
   logic        response_has_data;
 
   logic [4:0]  read_address;
@@ -137,7 +139,7 @@ module dpd_pktctl (
     .capture_ready    (capture_ready),
     .factor_valid     (factor_valid),
     .config_ok        (config_ok),
-    .response_busy    (response_busy),
+    .response_busy    (check_hold),
     .stage_write      (stage_write),
     .stage_address    (stage_address),
     .stage_data       (stage_data),
@@ -197,6 +199,8 @@ module dpd_pktctl (
     .cfg_init_exponent  (cfg_init_exponent)
   );
 
+  assign check_hold = response_busy | run_finishing;
+
   dpd_run_ctl u_run_ctl (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -204,6 +208,7 @@ module dpd_pktctl (
     .start_fresh       (start_fresh),
     .update_count      (cfg_update_count),
     .response_has_data (response_has_data),
+    .run_finishing     (run_finishing),
     .capture_start     (capture_start),
     .capture_done      (capture_done),
     .capture_abort     (capture_abort),

@@ -37,6 +37,7 @@ module dpd_run_ctl (
   output logic        capture_complete,
   output logic        run_done,
   output logic        run_aborted,
+  output logic        run_finishing,
   output logic        event_done,
   output logic        event_aborted
 );
@@ -69,6 +70,9 @@ module dpd_run_ctl (
 
   // the end waits while a read response is queued or leaving, so a read never mixes two runs
   assign finish = (state == RUN_FINISH) & ~response_has_data;
+
+  // requests wait while a run ends, so that its event is pending before the next response
+  assign run_finishing = (state == RUN_FINISH) | run_done | run_aborted;
 
   assign window = WINDOW_UPDATES - {3'd0, align_delay};
 

@@ -282,7 +282,7 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on writes. A w
      - ``DELAY``
      - R
      - 0
-     - 9:0 delay used by the last run
+     - 10:0 delay used by the last run (up to 1,086 when the search starts at lag 1,023)
    * - ``0x11``
      - ``PEAK``
      - R

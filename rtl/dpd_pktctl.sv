@@ -32,7 +32,7 @@ module dpd_pktctl (
   input  logic        capture_fb_dropped,
   output logic        align_start,
   input  logic        align_done,
-  input  logic [9:0]  align_delay,
+  input  logic [10:0] align_delay,
   input  logic [31:0] align_peak,
   input  logic [31:0] align_tx_power,
   input  logic [31:0] align_fb_power,

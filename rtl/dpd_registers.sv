@@ -21,7 +21,7 @@ module dpd_registers (
   input  logic        capture_fb_dropped,
   input  logic        run_done,
   input  logic        run_aborted,
-  input  logic [9:0]  align_delay,
+  input  logic [10:0] align_delay,
   input  logic [31:0] align_peak,
   input  logic [31:0] align_tx_power,
   input  logic [31:0] align_fb_power,
@@ -82,7 +82,7 @@ module dpd_registers (
   logic [5:0]  stage_init_exponent;
 
   // results of the last run
-  logic [9:0]  result_delay;
+  logic [10:0] result_delay;
   logic [31:0] result_peak;
   logic [31:0] result_tx_power;
   logic [31:0] result_fb_power;
@@ -288,7 +288,7 @@ module dpd_registers (
       5'h07: read_data = {19'd0, update_count};
       5'h08: read_data = {19'd0, snap_interval};
       5'h09: read_data = {10'd0, init_exponent, init_mantissa};
-      5'h10: read_data = {22'd0, result_delay};
+      5'h10: read_data = {21'd0, result_delay};
       5'h11: read_data = result_peak;
       5'h12: read_data = result_tx_power;
       5'h13: read_data = result_fb_power;

@@ -13,7 +13,7 @@ module dpd_run_ctl (
   input  logic        capture_abort,
   output logic        align_start,
   input  logic        align_done,
-  input  logic [9:0]  align_delay,
+  input  logic [10:0] align_delay,
 
   // training
   output logic        init_start,
@@ -74,7 +74,7 @@ module dpd_run_ctl (
   // requests wait while a run ends, so that its event is pending before the next response
   assign run_finishing = (state == RUN_FINISH) | run_done | run_aborted;
 
-  assign window = WINDOW_UPDATES - {3'd0, align_delay};
+  assign window = WINDOW_UPDATES - {2'd0, align_delay};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -74,11 +74,21 @@ module santorini_dpd #(
   logic basis_clk;
   logic rotparam_clk;
 
+  // every root gate is open while the adapter reset is asserted, so that the gated registers see clock
+  // edges in reset and no unit leaves it on the strength of an edge-triggered reset model alone.
   // the capture gate also opens for the synchronized sample reset, because its clear is synchronous
   // and must reach the FIFO read sides between runs as well
+  logic in_reset;
   logic capture_gate_enable;
+  logic basis_gate_enable;
+  logic rotparam_gate_enable;
+  logic lanes_gate_enable;
 
-  assign capture_gate_enable = enable_capture | capture_clear;
+  assign in_reset = ~adapt_reset_n;
+  assign capture_gate_enable = enable_capture | capture_clear | in_reset;
+  assign basis_gate_enable = enable_basis | in_reset;
+  assign rotparam_gate_enable = enable_rotparam | in_reset;
+  assign lanes_gate_enable = enable_lanes | in_reset;
 
   dpd_clock_gate u_cg_capture (
     .clk         (adapt_clk),
@@ -89,14 +99,14 @@ module santorini_dpd #(
 
   dpd_clock_gate u_cg_basis (
     .clk         (adapt_clk),
-    .enable      (enable_basis),
+    .enable      (basis_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (basis_clk)
   );
 
   dpd_clock_gate u_cg_rotparam (
     .clk         (adapt_clk),
-    .enable      (enable_rotparam),
+    .enable      (rotparam_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (rotparam_clk)
   );
@@ -121,7 +131,7 @@ module santorini_dpd #(
   logic        capture_fb_dropped;
   logic        align_start;
   logic        align_done;
-  logic [9:0]  align_delay;
+  logic [10:0] align_delay;
   logic [31:0] align_peak;
   logic [31:0] align_tx_power;
   logic [31:0] align_fb_power;
@@ -347,7 +357,7 @@ module santorini_dpd #(
 
     dpd_clock_gate u_cg_lane (
       .clk         (adapt_clk),
-      .enable      (enable_lanes),
+      .enable      (lanes_gate_enable),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows DR-1 to DR-19 come from the review of the plan, and rows SR-1 to SR-6 from a second reading of it. Test names are the testbench runs (``+test=NAME``) and the project's own scripts.
+The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows DR-1 to DR-19 come from the review of the plan, and rows SR-1 to SR-6 from a second reading of it. Test names are the testbench runs (``+test=NAME``, with ``+case=CASE`` for the model cases of ``tests/cases``), the model tests and the project's own scripts.
 
 .. list-table::
    :header-rows: 1
@@ -21,17 +21,17 @@ The plan was reviewed against the requirements by working concrete cases through
      - A row exponent that rises in mid-pass leaves the row's earlier entries at the old scale.
      - high
      - Exponents change only between passes, three guard bits cover one pass, and the next exponent is applied as a read-side shift.
-     - lane overflow assertion; ``exponent`` and ``continued`` runs against the model
+     - lane overflow assertion; ``model`` runs on the exponent and continued cases
    * - DR-3
      - An adapter reset in mid-capture leaves the sample side running, and a one-cycle start pulse can be missed by sample_clk.
      - high
      - FIFOs, handshake and sample-side state form one capture reset group asserted by either reset; the start is a four-phase handshake issued only while the sample side reports idle and empty.
-     - ``reset_adapt``, ``reset_sample`` and ``reset_both`` runs
+     - ``reset_adapter``, ``reset_sample`` and ``reset_sweep`` runs (each reset alone, over every cycle of the start handshake and of the status crossing, both together), ``random_start``
    * - DR-4
      - After an adapter reset the row exponents are lost while the mantissas persist, and a continued run would use a wrong factor.
      - high
      - Factor-valid flag cleared by the adapter reset; a continued start while it is clear is answered NO_FACTOR.
-     - ``nofactor`` run and the continued start after each reset
+     - ``config`` run (nofactor case) and the continued start after each reset in ``reset_adapter``
    * - DR-5
      - Eight stacked capture banks with 80 um channels do not fit below the north strip of a core sized from the first synthesis.
      - high
@@ -61,22 +61,22 @@ The plan was reviewed against the requirements by working concrete cases through
      - 4,096 updates with a delay of 40 pair transmit samples with feedback beyond the window.
      - medium
      - Update count bounded by the aligned window, clipped and reported in ``STATUS``.
-     - ``clip`` run
+     - ``backpressure`` run (``coef_ready`` low for 2,000 cycles mid-set, and longer than one snapshot interval) on the clip case (update count clipped at a delay of 1,000), model test of the full clipped run
    * - DR-11
      - The first update of a run uses the parameter table, error and regressor left from the previous run.
      - medium
      - Run prologue: regressor cleared and shifted, a projection-only pass and the first error.
-     - ``continued`` run against the model
+     - ``model`` run on the continued case (a sample reset between the runs)
    * - DR-12
      - With ``coef_ready`` low mid-set, the rest of the set would carry later weights.
      - medium
      - Snapshot buffer filled from the weight write stage; training stalls at the next snapshot while it is busy.
-     - ``backpressure`` run
+     - ``backpressure`` run (``coef_ready`` low for 2,000 cycles mid-set, and longer than one snapshot interval)
    * - DR-13
      - A silent stretch grows the factor until the running sum saturates, and a non-unitary rotation then makes it diverge.
      - medium
      - An update whose sum saturated runs as a halving pass and is counted (see SR-2 and SR-3).
-     - ``saturation`` run against the model
+     - ``model`` run on the saturation case
    * - DR-14
      - Internally derived resets pass through scanned synchronizers and clear flops of the same chain during shift.
      - medium
@@ -116,12 +116,12 @@ The plan was reviewed against the requirements by working concrete cases through
      - With the saturated update discarded, a factor that grew over a long silent stretch saturates every later sum, and adaptation never resumes until a fresh start.
      - high
      - A saturated update halves the factor (c = cl = 1/2, s = 0), so repeated saturation shrinks it until the sum fits.
-     - ``saturation`` run (discards followed by recovery) against the model
+     - ``model`` run on the saturation case (four discards, then recovery)
    * - SR-3
      - After a discarded update the projection of the next update was already taken from the rejected rotation, and a last discarded update leaves the snapshot unfilled.
      - high
      - A saturated update still runs as a full pass with s = 0 and eps = 0 and writes factor and weights back, so projection, exponents and snapshot stay consistent.
-     - ``saturation`` run against the model
+     - ``model`` run on the saturation case
    * - SR-4
      - A sample reset cleared adapter-clock capture logic asynchronously while the adapter-side sequencer ran.
      - high
@@ -131,7 +131,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A projection-only prologue that writes nothing back loses a pending exponent shift, so a continued run starts with a row at twice its value.
      - high
      - The prologue pass writes every entry back with its pending shift applied and chooses new exponents.
-     - ``continued`` run whose first run ends with a pending shift, against the model
+     - ``model`` run on the continued case, whose first run ends with a pending shift in row 6
    * - SR-6
      - Rounding to nearest removes the forgetting-factor growth of the diagonal, which is under one LSB an update when lambda is close to 1.
      - medium

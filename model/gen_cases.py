@@ -183,7 +183,22 @@ def case_saturation():
         SNAP_INTERVAL=100,
         INIT_FACTOR=init_factor(2048, 6),
     )
-    return [dict(tx=tx, fb=fb, regs=regs)]
+
+    # a factor held at the top exponent grows on exact silence until its mantissas saturate,
+    # then the first loud samples clamp projection terms
+    silent = 30
+    quiet_tx, quiet_fb = capture(707, 12, rms=0.3, peak=0.95)
+    quiet_tx = [(0, 0) if index < silent else sample for index, sample in enumerate(quiet_tx)]
+    quiet_fb = [(0, 0) if index < silent + 12 else sample for index, sample in enumerate(quiet_fb)]
+    overflow_regs = registers(
+        DELAY_CFG=FORCE | 12,
+        CORR_LEN=64,
+        LAMBDA_ISQRT=0x30000,
+        UPDATE_COUNT=80,
+        SNAP_INTERVAL=0,
+        INIT_FACTOR=init_factor(2048, 31),
+    )
+    return [dict(tx=tx, fb=fb, regs=regs), dict(tx=quiet_tx, fb=quiet_fb, regs=overflow_regs)]
 
 
 def case_exponent():
@@ -294,7 +309,7 @@ CASES = (
     ("workload", case_workload, "sustained training from a fresh start with a searched delay and four sets"),
     ("short", case_short, "a short fresh run at a forced delay, with transmit valid drops"),
     ("continued", case_continued, "a fresh run and a continued run whose prologue applies a positive pending shift, with feedback valid drops"),
-    ("saturation", case_saturation, "a silent stretch followed by full-scale input, so running sums saturate and updates are discarded"),
+    ("saturation", case_saturation, "a silent stretch followed by full-scale input, so running sums saturate and updates are discarded, then a factor at the top exponent whose mantissas saturate on exact silence and whose projection terms clamp"),
     ("exponent", case_exponent, "a large initial factor and a step in input level, so row exponents move"),
     ("clip", case_clip, "the largest update request at a forced delay of 1000, clipped to the 3,092 updates of the window"),
     ("badconfig", case_badconfig, "starts refused for an odd correlation length and for windows one or two samples past the capture"),

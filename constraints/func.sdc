@@ -49,9 +49,12 @@ set_output_delay {*}$adapt -max 3.1 $coef_outputs
 set_output_delay {*}$adapt -min 0.0 $coef_outputs
 
 # scan chains
-# the scan ports carry no data in this mode, and are timed only so that no endpoint is left open
-set_input_delay {*}$adapt 0.0 [get_ports scan_in*]
-set_output_delay {*}$adapt 0.0 [get_ports scan_out*]
+# the scan ports carry no data in this mode, and are timed with a fifth of the period outside so that no endpoint
+# is left open
+set_input_delay {*}$adapt -max 1.5 [get_ports scan_in*]
+set_input_delay {*}$adapt -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$adapt -max 1.5 [get_ports scan_out*]
+set_output_delay {*}$adapt -min 0.0 [get_ports scan_out*]
 
 # resets
 # both resets are asserted asynchronously and released through synchronizers, so the port is bounded by one

@@ -109,7 +109,7 @@ def trace_chains(components, pins, nets):
                 net = net_of.get((component, "SCD"))
             elif master == "sg13g2_dllrq_1":
                 net = net_of.get((component, "D"))
-            elif master.startswith("sg13g2_buf_"):
+            elif master.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")):
                 net = net_of.get((component, "A"))
             else:
                 chains[index] = (cells, None)

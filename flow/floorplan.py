@@ -7,6 +7,7 @@ import sys
 
 STRIP_SHARE = 0.06
 PIN_CHANNEL = 80.0
+PIN_CHANNEL_MIN = 50.0
 BACK_GAP = 20.0
 CENTRAL_CHANNEL = 140.0
 GROUP_GAP = 40.0
@@ -77,18 +78,25 @@ def find(macros, master, word):
 def capture_column(tx_banks, fb_banks, core, strip_bottom):
     """Facing pairs from south to north: feedback pairs, the central channel, transmit pairs."""
     height = tx_banks[0].height
-    pair = 2 * height + PIN_CHANNEL
-    column = 4 * pair + 2 * BACK_GAP + CENTRAL_CHANNEL
     x = core[0]
     y = core[1]
+    # the pin channels give up width, down to a floor, before the column splits in two stacks; two rows are kept
+    # for the snapping of each bank to the rows
+    room = strip_bottom - y - 8 * height - 2 * BACK_GAP - CENTRAL_CHANNEL - 2 * ROW
+    channel = min(PIN_CHANNEL, snap_down(room / 4, ROW))
+    if channel < PIN_CHANNEL_MIN:
+        channel = PIN_CHANNEL
+    pair = 2 * height + channel
+    column = 4 * pair + 2 * BACK_GAP + CENTRAL_CHANNEL
     if y + column <= strip_bottom:
+        print(f"floorplan: capture pin channels of {channel:.2f} um")
         spans = []
         for group in (fb_banks, tx_banks):
             for lower, upper in zip(group[0::2], group[1::2]):
                 lower.face("north")
                 upper.face("south")
                 lower.place(x, y, core)
-                upper.place(x, y + height + PIN_CHANNEL, core)
+                upper.place(x, y + height + channel, core)
                 y += pair + BACK_GAP
             if group is fb_banks:
                 spans.append((y - BACK_GAP, y - BACK_GAP + CENTRAL_CHANNEL))
@@ -193,7 +201,7 @@ def main():
     for macro in macros:
         if macro.y + macro.height > strip_bottom or macro.halo()[3] > strip_bottom:
             raise SystemExit(f"floorplan: {macro.name} enters the north strip")
-        if macro.x < core[0] or macro.x + macro.width > core[2] or macro.y < core[1]:
+        if macro.x < core[0] - 1e-3 or macro.x + macro.width > core[2] + 1e-3 or macro.y < core[1] - 1e-3:
             raise SystemExit(f"floorplan: {macro.name} leaves the core")
 
     # pins by side

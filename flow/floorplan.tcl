@@ -10,8 +10,8 @@ proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerM
 proc master_area {master} { expr {[microns [$master getWidth]] * [microns [$master getHeight]]} }
 
 # projected final area
-# every flop is counted at its scan twin's size, then 20% for the clock tree and repair, and the hold reserve of
-# 4,000 delay cells
+# every flop is counted at its scan twin's size, then 10% for the clock tree, repair and hold cells, which is what
+# a placed trial after tree and repair gave (8.8%) with a little left for the denser core and the antenna diodes
 set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
@@ -25,8 +25,7 @@ foreach inst [$block getInsts] {
   if {$twin ne "NULL" && [string match sg13g2_df* [$master getName]]} { set master $twin }
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
-set hold_reserve [expr {4000 * [master_area [$db findMaster sg13g2_dlygate4sd3_1]]}]
-set projected_area [expr {$cell_area * 1.2 + $hold_reserve}]
+set projected_area [expr {$cell_area * 1.1}]
 
 # core and die
 set utilization 0.58

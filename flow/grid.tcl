@@ -11,12 +11,13 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # core grid
-# each Metal5 pair sits on a VDD and a VSS rail, so the Metal1 to TopMetal1 stacks beside it meet its own net
+# each Metal5 strap lies midway between two rails and overlaps neither: a strap laid on a rail was joined to it by
+# a via array along its whole length, whose Metal2 to Metal4 bars closed every vertical track across the core
 set row_height 3.78
 define_pdn_grid -name core -starts_with POWER -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch [expr {14 * $row_height}] \
-  -spacing [expr {7 * $row_height - 2.0}] -offset $row_height
+  -spacing [expr {7 * $row_height - 2.0}] -offset [expr {1.5 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

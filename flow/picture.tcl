@@ -6,6 +6,6 @@ read_def $::env(DEF)
 set view {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -width 1600 $::env(PNG)
+  save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}] $::env(PNG)
 }
 gui::show $view false

@@ -42,3 +42,12 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 
      - 137,512
      - 63.2%
+   * - R03 routed, repair at 0.3 ns margin
+     - detailed routing
+     - 0.045
+     - 0.00
+     - 0.042 (fast)
+     - 0
+     - 0
+     - 131,673
+     - 57.9%

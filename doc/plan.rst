@@ -356,7 +356,27 @@ The lane command bus and the lanes' partial sums are private to ``dpd_rotparam``
 Sizes and floorplan
 -------------------
 
-The 512x64 macros are 784.48 x 191.34 um (0.150 mm2) and the 256x32 two-port banks 702.83 x 136.97 um (0.096 mm2), so the fourteen macros take 1.885 mm2. Utilization is the standard-cell area of the final layout (fill excluded, clock tree and repair buffers included) over the core area less the macros' area, and is 58% in revision A. The core is sized from the projected final area: the synthesized cell area with scan flops, plus 20% for the clock tree and repair, plus the hold reserve. The outline is 1.3 times as wide as it is high, and the north strip of revision B is 6% of the height.
+The 512x64 macros are 784.48 x 191.34 um (0.150 mm2) and the 256x32 two-port banks 702.83 x 136.97 um (0.096 mm2), so the fourteen macros take 1.885 mm2. Utilization is the standard-cell area of the final layout (fill excluded, clock tree and repair buffers included) over the core area less the macros' area, and is 58% in revision A. The core is sized from the projected final area. The plan's first projection (scan netlist plus 20% for the tree and repair, plus a reserve of 4,000 hold cells) left the placed design at 49.2% (run R02). The clock tree, repair and hold cells were measured at 8.8% of the scan netlist's area (run R03), so the projection is now the scan netlist's cell area plus 10%. The outline is 1.3 times as wide as it is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Macros (ten 512x64, two 256x32)
+     - 1.694 mm2
+   * - Projected final standard-cell area, scan netlist plus 10%
+     - about 2.28 mm2
+   * - Core (58% of the core less the macros)
+     - 2704.8 x 2079.0 um
+   * - Die (revision A outline)
+     - 2724.0 x 2094.12 um
+   * - North strip of revision B (6% of the core height)
+     - 124.7 um
+   * - Utilization at placement, after the tree, final
+     - 55.0%, 57.6%, 57.5% (run R03)
+
+The core sits 9.6 um inside the die on the west and east and 7.56 um on the south and north. Where the capture column of eight banks would not fit below the north strip at this height, the floorplan narrows its pin channels from 80 to 60.5 um.
 
 Data flows from west to east. The capture banks stand in a column at the west edge as facing pairs, transmit pairs above and feedback pairs below a central channel where the west pins enter and the input stages and FIFOs sit. The basis banks lie side by side along the south edge east of that column, pins facing north. The lane banks stand in a column along the east edge, each facing its lane's logic, which runs west toward ``dpd_rotparam`` at the centre. The coefficient output stage is by the north pins and the packet controller by the south pins. Macros are unrotated or mirrored about x. No macro or halo enters the north strip, and no west or east pin lies in it.
 

@@ -111,6 +111,26 @@ proc lockup {from to} {
   return $q
 }
 
+# the tied-off scan output of the RTL loses its last load once the port moves to the chain, so its
+# buffer and tie cell are removed, or a net of the port's name would stay behind with its own driver
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} { return }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return }
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+  }
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs { remove_unloaded $input }
+  }
+  odb::dbNet_destroy $net
+}
+
 # chains of balanced length
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -137,15 +157,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $cell
   }
 
-  # the scan output leaves its tie cell for the last cell of the chain
+  # the scan output leaves its tied-off driver for the last cell of the chain
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
-  foreach iterm [$old getITerms] {
-    set cell [$iterm getInst]
-    if {[string match sg13g2_tie* [[$cell getMaster] getName]]} { odb::dbInst_destroy $cell }
-  }
   $scan_out connect $net
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+  remove_unloaded $old
   puts "scan stitch: chain $chain, [llength $cells] cells"
 }
 puts "scan stitch: $lockups lockup latches"

@@ -41,7 +41,7 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 
      - 
      - 137,512
-     - 63.2%
+     - 49.2%
    * - R03 routed, repair at 0.3 ns margin
      - detailed routing
      - 0.045

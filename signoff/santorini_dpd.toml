@@ -116,3 +116,8 @@ reason = "the sample reset reaches the adapter side only through this synchroniz
 # sign-off, and the extra rules are left to the release run, as the deck does for a release over 10,000 cells
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "the lockup latch where the sample_clk part of a scan chain passes to adapt_clk flops; it is open while sample_clk is low and only matters in shift"

@@ -51,3 +51,21 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 131,673
      - 57.9%
+   * - R04 first whole sign-off
+     - sign-off, all checks
+     - +0.421
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 131,661
+     - 57.9%
+   * - R05 scan output fix, rerouted
+     - sign-off, layout checks
+     - +0.465
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0
+     - 131,661
+     - 57.7%

@@ -8,8 +8,9 @@ BENCH_FILES = $(addprefix tb/santorini_dpd_tb,_if.sv _pkg.sv _handshake.sv .sv)
 simulate = timeout $(3) poppy sim --threads $(2) --build-threads $(2) $(1)
 check_layout = timeout 900 laypnr -exit -no_splash -threads $(CHECK_THREADS) -log $(2) $(1) > /dev/null
 
-.PHONY: checks scan-shift reset-x idle-power idle-power-bad
+.PHONY: checks checks-b scan-shift scan-shift-b reset-x idle-power idle-power-b idle-power-bad
 checks: scan-shift reset-x idle-power
+checks-b: scan-shift-b reset-x idle-power-b
 
 # cell models
 # the clock gate's Liberty function is a state table, which read_liberty leaves out, so checks/cells models it
@@ -19,7 +20,7 @@ $(C)/cells/sg13g2_stdcell.v: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/
 
 # scan shift through every chain of the placed database
 # the SRAM models' timing checks fire on every zero-delay edge of a netlist, so netlists run with -nospecify
-SCAN_DESIGN ?= $(B)/place/placed.odb
+SCAN_DESIGN ?= $(B)/eco/eco.odb
 SCAN_DIR ?= $(C)/scan
 scan-shift: $(C)/cells/sg13g2_stdcell.v
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
@@ -54,7 +55,7 @@ reset-x:
 # idle power against adaptation-run power, from the workload on the final netlist
 # the RTL run gives the windows, and each window is simulated on the netlist in a run of its own, because the
 # simulator writes activity from a start time to the end of the run
-POWER_DESIGN ?= $(B)/route/routed.odb
+POWER_DESIGN ?= $(B)/eco/eco.odb
 POWER_DIR ?= $(C)/power
 POWER_RUN ?= +test=workload +case=workload +seed=1 +period_ns=7.692
 POWER_EDIT ?=
@@ -91,3 +92,9 @@ idle-power-bad: POWER_EDIT := tests/cases/checks/idle_power_open_gates/open_gate
 idle-power-bad: $(C)/cells/sg13g2_stdcell.v
 	@if { $(power_check); }; then echo "idle-power-bad: the check passed with the root gates open"; exit 1; \
 	else echo "idle-power-bad: the check failed as it must"; fi
+
+# revision B: the same checks on its own layout, in folders of their own
+scan-shift-b:
+	@$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(BB)/eco/eco.odb SCAN_DIR=$(C)/scan_b
+idle-power-b:
+	@$(MAKE) --no-print-directory idle-power POWER_DESIGN=$(BB)/eco/eco.odb POWER_DIR=$(C)/power_b

@@ -1,5 +1,5 @@
 # equivalence of the last netlist with the RTL
-EQ_NETLIST ?= build/flow/route/routed.v
+EQ_NETLIST ?= build/flow/eco/eco.v
 EQ_STAGES ?= build/flow/synth/stages
 EQ_BUDGET ?= 2400
 EQ_THREADS := 8
@@ -21,10 +21,10 @@ EQ_LIBS = $(SLOW_LIBS)
 EQ_LIB_LIST = $(subst ' ','$(EQ_COMMA) ',$(foreach lib,$(EQ_LIBS),'$(realpath $(lib))'))
 EQ_COMMA := ,
 
-.PHONY: eqcheck eqcheck-bad eqcheck-reference
+.PHONY: equivalence equivalence-b equivalence-bad equivalence-reference
 
 # reference
-eqcheck-reference:
+equivalence-reference:
 	@test -n "$(RTL_FILES)" || { echo "eqcheck: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@mkdir -p $(EQ_ROOT)/ref
 	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
@@ -46,8 +46,8 @@ echo "eqcheck $(1): exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
 # check of the netlist
-EQ_RUN = $(basename $(notdir $(EQ_NETLIST)))
-eqcheck: eqcheck-reference
+EQ_RUN ?= $(basename $(notdir $(EQ_NETLIST)))
+equivalence: equivalence-reference
 	@test -f $(EQ_NETLIST) || { echo "eqcheck: $(EQ_NETLIST) is missing, so nothing was checked"; exit 1; }
 	@test -d $(EQ_STAGES) || { echo "eqcheck: $(EQ_STAGES) is missing, so the synthesis run has no stages"; exit 1; }
 	@rm -rf $(EQ_ROOT)/$(EQ_RUN) && mkdir -p $(EQ_ROOT)/$(EQ_RUN)
@@ -57,11 +57,15 @@ eqcheck: eqcheck-reference
 	if [ $$status -ne 0 ]; then echo "eqcheck: FAILED, $(EQ_NETLIST) is not proved equal to the RTL"; exit 1; fi; \
 	echo "eqcheck: $(EQ_NETLIST) is equal to the RTL"
 
+# revision B's netlist, in a run folder of its own
+equivalence-b:
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/flow_b/eco/eco.v EQ_RUN=eco_b
+
 # check of a netlist with one gate inverted, which must be found
 # the gate sits one register before a port, so that the difference reaches a port within a few clocks, whereas
 # one deep in the datapath can end without an answer (exit 2)
 EQ_BAD_PORT ?= pkt_out_tdata[0]
-eqcheck-bad: eqcheck-reference
+equivalence-bad: equivalence-reference
 	@test -f $(EQ_NETLIST) || { echo "eqcheck-bad: $(EQ_NETLIST) is missing, so nothing was checked"; exit 1; }
 	@rm -rf $(EQ_ROOT)/bad && mkdir -p $(EQ_ROOT)/bad
 	@$(PYTHON) tools/remove_ports.py --top $(TOP) $(addprefix --port ,$(EQ_REMOVED_PORTS)) \

@@ -1,5 +1,7 @@
 include tools/tools.mk
 
+SHELL := /bin/bash
+
 DESIGN_JSON ?= design.json
 TOP := santorini_dpd
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
@@ -36,6 +38,7 @@ export DONT_USE := sg13g2_lgcp_1 sg13g2_dlygate4sd* sg13g2_sighold sg13g2_antenn
   sg13g2_dlh* sg13g2_dll*
 
 B := build/flow
+BB := build/flow_b
 
 # content stamps: a stage runs again only when the bytes of its inputs change
 define stamp
@@ -45,15 +48,18 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route timing gds views picture signoff-early ci-flow clean_flow FORCE
-all: views
+.PHONY: all synth floorplan place cts route eco timing gds views picture signoff-early ci-flow clean_flow FORCE
+.PHONY: revision_b floorplan_b place_b route_b eco_b timing_b gds_b views_b
+all: views views_b
 
 synth: $(B)/synth/synth.v
 floorplan: $(B)/floorplan/floorplan.odb
 place: $(B)/place/placed.def
 cts: $(B)/cts/cts.def
 route: $(B)/route/routed.def
+eco: $(B)/eco/eco.def
 
+# revision A: synthesis, floorplan and scan
 $(B)/synth/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC) tools/tools.mk,$(SLOW_LIBS) $(DONT_USE) $(CLOCK_GATE))
 $(B)/synth/synth.v: $(B)/synth/inputs.sha
@@ -73,37 +79,92 @@ $(B)/scan/swapped.odb: $(B)/scan/inputs.sha
 	@echo "scan flop swap"
 	@IN=$(B)/floorplan/floorplan.odb OUT=$@ $(call layout,flow/scan_swap.tcl,$(B)/scan/scan_swap.log)
 
-$(B)/grid/inputs.sha: $(B)/scan/swapped.odb FORCE
-	$(call stamp,$(B)/scan/swapped.odb flow/grid.tcl)
-$(B)/grid/grid.odb: $(B)/grid/inputs.sha
-	@echo "power grid"
-	@IN=$(B)/scan/swapped.odb OUT=$@ $(call layout,flow/grid.tcl,$(B)/grid/grid.log)
-
-$(B)/global/inputs.sha: $(B)/grid/grid.odb FORCE
-	$(call stamp,$(B)/grid/grid.odb flow/global_place.tcl $(SDC))
-$(B)/global/global.odb: $(B)/global/inputs.sha
-	@echo "global placement"
-	@IN=$(B)/grid/grid.odb OUT=$@ $(call layout,flow/global_place.tcl,$(B)/global/global_place.log)
-
 $(B)/stitch/inputs.sha: $(B)/global/global.odb FORCE
 	$(call stamp,$(B)/global/global.odb flow/scan_stitch.tcl)
 $(B)/stitch/stitched.odb: $(B)/stitch/inputs.sha
 	@echo "scan stitch"
 	@IN=$(B)/global/global.odb OUT=$@ $(call layout,flow/scan_stitch.tcl,$(B)/stitch/scan_stitch.log)
 
-$(B)/place/inputs.sha: $(B)/stitch/stitched.odb FORCE
-	$(call stamp,$(B)/stitch/stitched.odb flow/detail_place.tcl $(PLACE_SETTINGS) $(SDC))
-$(B)/place/placed.def: $(B)/place/inputs.sha
-	@echo "detailed placement"
-	@IN=$(B)/stitch/stitched.odb OUT=$(B)/place/placed.odb $(call layout,flow/detail_place.tcl,$(B)/place/detail_place.log)
+# revision B: the north strip off the outline
+# the die keeps revision A's width and south-west corner, and loses 6% of A's height at the north edge, rounded down
+# to the 5 nm grid; the netlist is A's after scan stitching, so that the chains keep A's order
+STRIP_SHARE := 0.06
+revision_b: views_b
+floorplan_b: $(BB)/floorplan/floorplan.odb
+place_b: $(BB)/place/placed.def
+route_b: $(BB)/route/routed.def
+eco_b: $(BB)/eco/eco.def
+$(BB)/floorplan/outline.txt: $(B)/floorplan/floorplan.odb
+	@mkdir -p $(dir $@)
+	@$(PYTHON) -c 'import json, math, sys; die = json.load(open(sys.argv[1]))["die"]; \
+	  height = math.floor((die[3] - die[1]) * (1 - $(STRIP_SHARE)) / 0.005 + 1e-6) * 0.005; \
+	  print("%.3f %.3f" % (die[2] - die[0], height)); print(" ".join("%.3f" % value for value in die))' \
+	  $(B)/floorplan/objects.json > $@
+$(BB)/floorplan/inputs.sha: $(B)/stitch/stitched.odb $(BB)/floorplan/outline.txt FORCE
+	$(call stamp,$(B)/stitch/stitched.v $(BB)/floorplan/outline.txt flow/read_design.tcl flow/floorplan.tcl flow/floorplan.py $(SDC),$(LEFS) $(SLOW_LIBS))
+$(BB)/floorplan/floorplan.odb: $(BB)/floorplan/inputs.sha
+	@echo "floorplan, revision B"
+	@NETLIST=$(B)/stitch/stitched.v DIE_AREA="$$(sed -n 1p $(BB)/floorplan/outline.txt)" \
+	  PLAN_DIE="$$(sed -n 2p $(BB)/floorplan/outline.txt)" OUT=$@ \
+	  $(call layout,flow/floorplan.tcl,$(BB)/floorplan/floorplan.log)
 
-$(B)/cts/inputs.sha: $(B)/place/placed.def FORCE
-	$(call stamp,$(B)/place/placed.odb flow/read_corners.tcl flow/read_modes.tcl flow/clock_tree.tcl flow/sram_pins.tcl $(SDC) $(SHIFT_SDC),$(FAST_LIBS))
-$(B)/cts/cts.def: $(B)/cts/inputs.sha
-	@echo "clock tree"
-	@IN=$(B)/place/placed.odb OUT=$(B)/cts/cts.odb $(call layout,flow/clock_tree.tcl,$(B)/cts/clock_tree.log)
+# layout stages of both revisions
+# $(1) is the revision's build folder, $(2) the database that the grid is laid on, $(3) the one that detailed
+# placement starts from
+define revision_stages
+$(1)/grid/inputs.sha: $(2) FORCE
+	$$(call stamp,$(2) flow/grid.tcl)
+$(1)/grid/grid.odb: $(1)/grid/inputs.sha
+	@echo "power grid, $(1)"
+	@IN=$(2) OUT=$$@ $$(call layout,flow/grid.tcl,$(1)/grid/grid.log)
 
-# clock reports
+$(1)/global/inputs.sha: $(1)/grid/grid.odb FORCE
+	$$(call stamp,$(1)/grid/grid.odb flow/global_place.tcl $$(SDC))
+$(1)/global/global.odb: $(1)/global/inputs.sha
+	@echo "global placement, $(1)"
+	@IN=$(1)/grid/grid.odb OUT=$$@ $$(call layout,flow/global_place.tcl,$(1)/global/global_place.log)
+
+$(1)/place/inputs.sha: $(3) FORCE
+	$$(call stamp,$(3) flow/detail_place.tcl $$(PLACE_SETTINGS) $$(SDC))
+$(1)/place/placed.def: $(1)/place/inputs.sha
+	@echo "detailed placement, $(1)"
+	@IN=$(3) OUT=$(1)/place/placed.odb $$(call layout,flow/detail_place.tcl,$(1)/place/detail_place.log)
+
+$(1)/cts/inputs.sha: $(1)/place/placed.def FORCE
+	$$(call stamp,$(1)/place/placed.odb flow/read_corners.tcl flow/read_modes.tcl flow/clock_tree.tcl flow/sram_pins.tcl $$(SDC) $$(SHIFT_SDC),$$(FAST_LIBS))
+$(1)/cts/cts.def: $(1)/cts/inputs.sha
+	@echo "clock tree, $(1)"
+	@IN=$(1)/place/placed.odb OUT=$(1)/cts/cts.odb $$(call layout,flow/clock_tree.tcl,$(1)/cts/clock_tree.log)
+
+$(1)/route/inputs.sha: $(1)/cts/cts.def FORCE
+	$$(call stamp,$(1)/cts/cts.odb flow/read_corners.tcl flow/read_modes.tcl flow/route.tcl $$(ROUTED_REPAIR) $$(SDC) $$(SHIFT_SDC),$$(RCX_RULES))
+$(1)/route/routed.def: $(1)/route/inputs.sha
+	@echo "routing, $(1)"
+	@IN=$(1)/cts/cts.odb OUT=$(1)/route/routed.odb $$(call layout,flow/route.tcl,$(1)/route/route.log)
+
+# post-route ECO on sign-off's parasitics of the routed database
+$(1)/eco/inputs.sha: $(1)/route/slow.spef $(1)/route/fast.spef FORCE
+	$$(call stamp,$(1)/route/routed.odb $(1)/route/slow.spef $(1)/route/fast.spef flow/read_corners.tcl flow/read_modes.tcl flow/eco.tcl $$(SDC) $$(SHIFT_SDC))
+$(1)/eco/eco.def: $(1)/eco/inputs.sha
+	@echo "post-route ECO, $(1)"
+	@IN=$(1)/route/routed.odb SLOW_SPEF=$(1)/route/slow.spef FAST_SPEF=$(1)/route/fast.spef OUT=$(1)/eco/eco.odb \
+	  $$(call layout,flow/eco.tcl,$(1)/eco/eco.log)
+
+$(1)/gds/inputs.sha: $(1)/eco/eco.def FORCE
+	$$(call stamp,$(1)/eco/eco.def flow/gds.py,$$(LEFS) $$(SC_GDS) $$(MACRO_GDS))
+$(1)/gds/$$(TOP).gds: $(1)/gds/inputs.sha
+	@echo "gds, $(1)"
+	@$$(KLAYOUT_PYTHON) flow/gds.py $(1)/eco/eco.def $$@ > $(1)/gds/gds.log 2>&1 || { tail -3 $(1)/gds/gds.log; exit 1; }
+
+$(1)/place/placed.png: $(1)/place/placed.def flow/picture.tcl
+	@DEF=$$< PNG=$$@ $$(call view,flow/picture.tcl,$(1)/place/picture.log)
+$(1)/eco/eco.png: $(1)/eco/eco.def flow/picture.tcl
+	@DEF=$$< PNG=$$@ WIDTH=800 $$(call view,flow/picture.tcl,$(1)/eco/picture.log)
+endef
+$(eval $(call revision_stages,$(B),$(B)/scan/swapped.odb,$(B)/stitch/stitched.odb))
+$(eval $(call revision_stages,$(BB),$(BB)/floorplan/floorplan.odb,$(BB)/global/global.odb))
+
+# clock reports after the tree
 # CORNER_LIBS_slow and the others name each corner's views
 CORNER_LIBS_slow = $(SLOW_LIBS)
 CORNER_LIBS_typ = $(TYP_LIBS)
@@ -112,68 +173,71 @@ $(B)/cts/clocks_%.rpt: $(B)/cts/cts.def flow/clock_report.tcl flow/sram_pins.tcl
 	@IN=$(B)/cts/cts.odb CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" REPORT=$@ $(call layout,flow/clock_report.tcl,$(B)/cts/clocks_$*.log)
 cts: $(B)/cts/clocks_slow.rpt $(B)/cts/clocks_typ.rpt $(B)/cts/clocks_fast.rpt
 
-$(B)/route/inputs.sha: $(B)/cts/cts.def FORCE
-	$(call stamp,$(B)/cts/cts.odb flow/read_corners.tcl flow/read_modes.tcl flow/route.tcl $(ROUTED_REPAIR) $(SDC) $(SHIFT_SDC),$(RCX_RULES))
-$(B)/route/routed.def: $(B)/route/inputs.sha
-	@echo "routing"
-	@IN=$(B)/cts/cts.odb OUT=$(B)/route/routed.odb $(call layout,flow/route.tcl,$(B)/route/route.log)
-
-# routed timing
-# each corner is extracted and timed in a session of its own, and the shift mode reads the same parasitics
+# extraction and timing
+# each corner is extracted and timed in a session of its own, and the shift mode reads the same parasitics; the
+# routed database is timed for the ECO, and the ECO's result for sign-off
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 MODE_SDC_func := constraints/func.sdc
 MODE_SDC_shift := constraints/shift.sdc
 TIMING_CORNERS := slow fast
-.SECONDARY: $(B)/route/slow.spef $(B)/route/typ.spef $(B)/route/fast.spef
-$(B)/route/%.spef $(B)/route/timing_func_%.rpt: $(B)/route/routed.def flow/timing.tcl
-	@rm -f $(B)/route/$*.spef
-	@IN=$(B)/route/routed.odb CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" SPEF=$(B)/route/$*.spef MODE_SDC=$(MODE_SDC_func) \
-	  REPORT=$(B)/route/timing_func_$*.rpt $(call layout,flow/timing.tcl,$(B)/route/timing_func_$*.log)
-$(B)/route/timing_shift_%.rpt: $(B)/route/%.spef flow/timing.tcl
-	@IN=$(B)/route/routed.odb CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" SPEF=$< MODE_SDC=$(MODE_SDC_shift) \
-	  REPORT=$@ $(call layout,flow/timing.tcl,$(B)/route/timing_shift_$*.log)
-TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(B)/route/timing_$(mode)_$(corner).rpt))
-$(B)/route/clocks_%.rpt: $(B)/route/%.spef flow/clock_report.tcl flow/sram_pins.tcl
-	@IN=$(B)/route/routed.odb CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" SPEF=$< REPORT=$@ \
-	  $(call layout,flow/clock_report.tcl,$(B)/route/clocks_$*.log)
-timing: $(TIMING_REPORTS) $(foreach corner,slow typ fast,$(B)/route/clocks_$(corner).rpt)
+# $(1) is the stage's folder, $(2) its database without the suffix, $(3) the corner
+define corner_timing
+.SECONDARY: $(1)/$(3).spef
+$(1)/$(3).spef $(1)/timing_func_$(3).rpt: $(2).def flow/timing.tcl
+	@rm -f $(1)/$(3).spef
+	@IN=$(2).odb CORNER=$(3) CORNER_LIBS="$$(CORNER_LIBS_$(3))" SPEF=$(1)/$(3).spef MODE_SDC=$$(MODE_SDC_func) \
+	  REPORT=$(1)/timing_func_$(3).rpt $$(call layout,flow/timing.tcl,$(1)/timing_func_$(3).log)
+$(1)/timing_shift_$(3).rpt: $(1)/$(3).spef flow/timing.tcl
+	@IN=$(2).odb CORNER=$(3) CORNER_LIBS="$$(CORNER_LIBS_$(3))" SPEF=$$< MODE_SDC=$$(MODE_SDC_shift) \
+	  REPORT=$$@ $$(call layout,flow/timing.tcl,$(1)/timing_shift_$(3).log)
+$(1)/clocks_$(3).rpt: $(1)/$(3).spef flow/clock_report.tcl flow/sram_pins.tcl
+	@IN=$(2).odb CORNER=$(3) CORNER_LIBS="$$(CORNER_LIBS_$(3))" SPEF=$$< REPORT=$$@ \
+	  $$(call layout,flow/clock_report.tcl,$(1)/clocks_$(3).log)
+endef
+$(foreach folder,$(B) $(BB),$(foreach corner,slow typ fast,\
+  $(eval $(call corner_timing,$(folder)/route,$(folder)/route/routed,$(corner)))\
+  $(eval $(call corner_timing,$(folder)/eco,$(folder)/eco/eco,$(corner)))))
+timing_reports = $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(1)/eco/timing_$(mode)_$(corner).rpt)) \
+  $(foreach corner,slow typ fast,$(1)/eco/clocks_$(corner).rpt)
+TIMING_REPORTS := $(call timing_reports,$(B))
+timing: $(TIMING_REPORTS)
+timing_b: $(call timing_reports,$(BB))
 
 # GDS
 gds: $(B)/gds/$(TOP).gds
-$(B)/gds/inputs.sha: $(B)/route/routed.def FORCE
-	$(call stamp,$(B)/route/routed.def flow/gds.py,$(LEFS) $(SC_GDS) $(MACRO_GDS))
-$(B)/gds/$(TOP).gds: $(B)/gds/inputs.sha
-	@echo "gds"
-	@$(KLAYOUT_PYTHON) flow/gds.py $(B)/route/routed.def $@ > $(B)/gds/gds.log 2>&1 || { tail -3 $(B)/gds/gds.log; exit 1; }
+gds_b: $(BB)/gds/$(TOP).gds
 
 # hand-off views
 # the Liberty views are written from constraints without driving cells, which would count the clock port's driver
 # into every arc
 VIEW_CORNERS := slow typ fast
-V := $(B)/views
-views: $(V)/$(TOP).lef $(V)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(V)/$(TOP)_$(corner).lib $(V)/$(TOP)_$(corner).spef) gds
-$(V)/model.sdc: $(SDC)
-	@mkdir -p $(V)
-	@grep -v '^set_driving_cell' $< > $@
-$(V)/$(TOP)_%.lib: $(B)/route/%.spef $(V)/model.sdc flow/views.tcl
-	@IN=$(B)/route/routed.odb CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" SPEF=$< MODE_SDC=$(V)/model.sdc VIEW=lib OUT=$@ \
-	  $(call layout,flow/views.tcl,$(V)/lib_$*.log)
-$(V)/$(TOP).lef: $(B)/route/slow.spef flow/views.tcl
-	@mkdir -p $(V)
-	@IN=$(B)/route/routed.odb CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" SPEF=$< MODE_SDC=$(SDC) VIEW=abstract OUT=$@ \
-	  $(call layout,flow/views.tcl,$(V)/abstract.log)
-$(V)/$(TOP)_%.spef: $(B)/route/%.spef
-	@cp $< $@
-$(V)/$(TOP).v: $(B)/route/routed.def
-	@mkdir -p $(V)
-	@cp $(B)/route/routed.v $@
+define revision_views
+$(1)/views/model.sdc: $$(SDC)
+	@mkdir -p $(1)/views
+	@grep -v '^set_driving_cell' $$< > $$@
+$(1)/views/$$(TOP)_%.lib: $(1)/eco/%.spef $(1)/views/model.sdc flow/views.tcl
+	@IN=$(1)/eco/eco.odb CORNER=$$* CORNER_LIBS="$$(CORNER_LIBS_$$*)" SPEF=$$< MODE_SDC=$(1)/views/model.sdc VIEW=lib OUT=$$@ \
+	  $$(call layout,flow/views.tcl,$(1)/views/lib_$$*.log)
+$(1)/views/$$(TOP).lef: $(1)/eco/slow.spef flow/views.tcl
+	@mkdir -p $(1)/views
+	@IN=$(1)/eco/eco.odb CORNER=slow CORNER_LIBS="$$(SLOW_LIBS)" SPEF=$$< MODE_SDC=$$(SDC) VIEW=abstract OUT=$$@ \
+	  $$(call layout,flow/views.tcl,$(1)/views/abstract.log)
+$(1)/views/$$(TOP)_%.spef: $(1)/eco/%.spef
+	@cp $$< $$@
+$(1)/views/$$(TOP).v: $(1)/eco/eco.def
+	@mkdir -p $(1)/views
+	@cp $(1)/eco/eco.v $$@
+endef
+$(eval $(call revision_views,$(B)))
+$(eval $(call revision_views,$(BB)))
+view_files = $(1)/views/$(TOP).lef $(1)/views/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(TOP)_$(corner).lib $(1)/views/$(TOP)_$(corner).spef)
+views: $(call view_files,$(B)) gds
+views_b: $(call view_files,$(BB)) gds_b
 
 # pictures
-picture: $(B)/place/placed.png $(B)/route/routed.png
-$(B)/place/placed.png: $(B)/place/placed.def flow/picture.tcl
-	@DEF=$< PNG=$@ $(call view,flow/picture.tcl,$(B)/place/picture.log)
-$(B)/route/routed.png: $(B)/route/routed.def flow/picture.tcl
-	@DEF=$< PNG=$@ WIDTH=800 $(call view,flow/picture.tcl,$(B)/route/picture.log)
+picture: $(B)/place/placed.png $(B)/eco/eco.png
+picture_b: $(BB)/place/placed.png $(BB)/eco/eco.png
 
 # sign-off on the placed design
 signoff-early: $(B)/place/placed.def
@@ -183,8 +247,8 @@ signoff-early: $(B)/place/placed.def
 # the flow runs at full size through detailed routing, and its results are held to what CI allows
 ci-flow:
 	@start=$$(date +%s); status=1; \
-	if $(MAKE) --no-print-directory route $(TIMING_REPORTS); then \
-	  $(PYTHON) flow/check_floorplan.py --final $(B)/route/routed.def; placed=$$?; \
+	if $(MAKE) --no-print-directory eco $(TIMING_REPORTS); then \
+	  $(PYTHON) flow/check_floorplan.py --final $(B)/eco/eco.def; placed=$$?; \
 	  $(PYTHON) flow/check_flow.py --build $(B) --top $(TOP) --pending signoff/pending; status=$$(( $$? | placed )); \
 	fi; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"; exit $$status
@@ -192,8 +256,29 @@ ci-flow:
 check_floorplan: $(B)/place/placed.def
 	$(PYTHON) flow/check_floorplan.py $<
 
+# revision B against A: the outline, utilization and strip, then pins and macros on the kept edges
+PLAN_DIE = $$(sed -n 2p $(BB)/floorplan/outline.txt)
+check_floorplan_b: $(BB)/eco/eco.def $(B)/eco/eco.def
+	$(PYTHON) flow/check_floorplan.py --final --utilization 0.64 --plan-die $(PLAN_DIE) $(BB)/eco/eco.def
+	$(PYTHON) checks/compare_revisions.py --report $(BB)/eco/revisions.rpt $(B)/eco/eco.def $(BB)/eco/eco.def
+
+# the same comparison on the two floorplans, where pins and macros are placed, for CI
+check_revisions_floorplan: $(BB)/floorplan/floorplan.odb $(B)/floorplan/floorplan.odb
+	$(PYTHON) checks/compare_revisions.py $(B)/floorplan/floorplan.def $(BB)/floorplan/floorplan.def
+
+# feed points of the chip grid for the IR-drop analysis
+# the committed lists must equal the ones written from the final layout, or the analysis feeds the wrong straps
+ir-sources: $(B)/eco/eco.def
+	@$(PYTHON) flow/ir_sources.py $< $(B)/eco/sources.toml > /dev/null
+	@sed 1d $(B)/eco/sources.toml | cmp -s - <(sed 1d signoff/santorini_dpd.sources.toml) || \
+	  { echo "ir-sources: signoff/santorini_dpd.sources.toml differs from $(B)/eco/sources.toml"; exit 1; }
+ir-sources-b: $(BB)/eco/eco.def
+	@$(PYTHON) flow/ir_sources.py $< $(BB)/eco/sources.toml > /dev/null
+	@sed 1d $(BB)/eco/sources.toml | cmp -s - <(sed 1d signoff/santorini_dpd_b.sources.toml) || \
+	  { echo "ir-sources: signoff/santorini_dpd_b.sources.toml differs from $(BB)/eco/sources.toml"; exit 1; }
+
 clean_flow:
-	rm -rf $(B)/synth $(B)/floorplan $(B)/scan $(B)/grid $(B)/global $(B)/stitch $(B)/place $(B)/cts $(B)/route $(B)/gds $(B)/views
+	rm -rf $(B) $(BB)
 
 FORCE:
 
@@ -201,7 +286,8 @@ FORCE:
 include tools/checks.mk
 include tools/equivalence.mk
 
-.PHONY: test bench signoff signoff-checks
+.PHONY: check_floorplan check_floorplan_b check_revisions_floorplan ir-sources ir-sources-b
+.PHONY: test bench signoff signoff-a signoff-b signoff-checks signoff-checks-b
 
 test:
 	python3 -m pytest -q tests/model tests/checks
@@ -209,7 +295,13 @@ test:
 bench:
 	signoff run signoff/santorini_dpd.toml --only lock,design,bench --out build/signoff/bench
 
-signoff-checks: check_floorplan scan-shift reset-x idle-power
+# SIGNOFF_ARGS can add --record or --release
+SIGNOFF_ARGS ?=
+signoff-checks: check_floorplan ir-sources scan-shift reset-x idle-power
+signoff-checks-b: check_floorplan_b ir-sources-b scan-shift-b idle-power-b
 
-signoff: views signoff-checks
-	signoff run signoff/santorini_dpd.toml
+signoff: signoff-a signoff-b
+signoff-a: views signoff-checks
+	signoff run signoff/santorini_dpd.toml $(SIGNOFF_ARGS)
+signoff-b: views_b signoff-checks-b
+	signoff run signoff/santorini_dpd_b.toml $(SIGNOFF_ARGS)

@@ -356,7 +356,9 @@ The lane command bus and the lanes' partial sums are private to ``dpd_rotparam``
 Sizes and floorplan
 -------------------
 
-The 512x64 macros are 784.48 x 191.34 um (0.150 mm2) and the 256x32 two-port banks 702.83 x 136.97 um (0.096 mm2), so the fourteen macros take 1.885 mm2. Utilization is the standard-cell area of the final layout (fill excluded, clock tree and repair buffers included) over the core area less the macros' area, and is 58% in revision A. The core is sized from the projected final area. The plan's first projection (scan netlist plus 20% for the tree and repair, plus a reserve of 4,000 hold cells) left the placed design at 49.2% (run R02). The clock tree, repair and hold cells were measured at 8.8% of the scan netlist's area (run R03), so the projection is now the scan netlist's cell area plus 10%. The outline is 1.3 times as wide as it is high:
+The requirements estimate about 110,000 cells at four lanes and take a third off the area at two lanes, so the planned size at two lanes is about 73,000 cells. Trial synthesis gave 209,791 cells at four lanes and 148,498 at two (run R01), about 30,600 for each lane and 87,200 for the rest, and the final netlist with every register kept one to one has 131,673 cells (run R03). The specification's ceiling of 220,000 cells, twice the estimate because synthesis settings alone move the count by half, holds the block.
+
+The 512x64 macros are 784.48 x 191.34 um (0.150 mm2) and the 256x32 two-port banks 702.83 x 136.97 um (0.096 mm2), so the twelve macros of two lanes take 1.694 mm2 (the fourteen of four lanes would take 1.885 mm2). Utilization is the standard-cell area of the final layout (fill excluded, clock tree and repair buffers included) over the core area less the macros' area, and is 58% in revision A. The core is sized from the projected final area. The plan's first projection (scan netlist plus 20% for the tree and repair, plus a reserve of 4,000 hold cells) left the placed design at 49.2% (run R02). The clock tree, repair and hold cells were measured at 8.8% of the scan netlist's area (run R03), so the projection is now the scan netlist's cell area plus 10%. The outline is 1.3 times as wide as it is high:
 
 .. list-table::
    :header-rows: 1
@@ -371,13 +373,20 @@ The 512x64 macros are 784.48 x 191.34 um (0.150 mm2) and the 256x32 two-port ban
      - 2704.8 x 2079.0 um
    * - Die (revision A outline)
      - 2724.0 x 2094.12 um
-   * - North strip of revision B (6% of the core height)
-     - 124.7 um
+   * - North strip of revision B (6% of the die height)
+     - 125.65 um
    * - Utilization at placement, after the tree, final
      - 55.0%, 57.6%, 57.5% (run R03)
 
 The core sits 9.6 um inside the die on the west and east and 7.56 um on the south and north. Where the capture column of eight banks would not fit below the north strip at this height, the floorplan narrows its pin channels from 80 to 60.5 um.
 
-Data flows from west to east. The capture banks stand in a column at the west edge as facing pairs, transmit pairs above and feedback pairs below a central channel where the west pins enter and the input stages and FIFOs sit. The basis banks lie side by side along the south edge east of that column, pins facing north. The lane banks stand in a column along the east edge, each facing its lane's logic, which runs west toward ``dpd_rotparam`` at the centre. The coefficient output stage is by the north pins and the packet controller by the south pins. Macros are unrotated or mirrored about x. No macro or halo enters the north strip, and no west or east pin lies in it.
+Data flows from west to east. The capture banks stand in a column at the west edge as facing pairs, transmit pairs above and feedback pairs below a central channel where the west pins enter and the input stages and FIFOs sit. The basis banks lie side by side along the south edge east of that column, pins facing north. The lane banks stand in a column along the east edge, each facing its lane's logic, which runs west toward ``dpd_rotparam`` at the centre. The coefficient output stage is by the north pins and the packet controller by the south pins. Macros are unrotated or mirrored about x. No macro or halo enters the north strip, and no west or east pin lies in it. The 20 um gaps behind two banks that turn their backs to each other keep no standard cells, because a cell there reaches the rest of the block only round the end of the 784 um column (a net from a pin channel into such a gap ran 2.77 ns of slew in run R05).
 
-The grid has Metal1 rails, TopMetal1 straps north to south that are the block's supply pins, and Metal5 straps east to west, with via stacks at every crossing. Over each SRAM the Metal5 straps are placed from its pin bands, so that they cross VDD! within its band at the pin edge as well as VDDARRAY! and VSS!. Signals use Metal1 to Metal5, and nothing uses TopMetal2.
+The grid has Metal1 rails, TopMetal1 straps north to south that are the block's supply pins, and Metal5 straps east to west, with via stacks at every crossing. Over each SRAM the Metal5 straps are placed from its pin bands, so that they cross VDD! within its band at the pin edge as well as VDDARRAY! and VSS!. Signals use Metal1 to Metal5, and nothing uses TopMetal2. The chip feeds the block from its own TopMetal2 straps, which cross the TopMetal1 straps. The static IR drop is analysed with the supply entering only at those crossings, for the chip grid that the integration notes state (TopMetal2 straps 10 um wide, VDD and VSS alternating every 90 um from the block's south edge).
+
+Revision B
+----------
+
+Revision B is the same block on an outline 6% shorter. The chip's next stepping takes a full-width strip of 6% of the block's height (125.65 um) off the north edge. Revision B keeps revision A's width and south-west corner, and its die height is 2094.12 x 0.94 = 1968.47 um, rounded down to the 5 nm manufacturing grid so that nothing of the block enters the strip. The core keeps A's insets, so it is 2704.8 x 1953.35 um, and the standard cells take about 63% of it less the macros.
+
+Revision B starts from revision A's netlist after scan stitching, so it has A's registers, clock gates and scan chain order. The floorplan script is the same, with the die given. Macros and the west, east and south pins are placed from A's outline and keep A's positions, layers and shapes exactly, and the north pins keep their order and x positions on the lower edge. Every stage after the floorplan (grid, placement, clock tree, routing, ECO and GDS) runs the same scripts as revision A. Revision B's final netlist is proved equal to the RTL with scan held off, and sign-off compares it with revision A's final layout (logic, ports and pin order).

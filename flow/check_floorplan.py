@@ -137,6 +137,8 @@ def main():
     parser.add_argument("--limits", default="signoff/santorini_dpd.limits.toml")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--final", action="store_true", help="hold utilization to the target band, not only under it")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="target utilization")
+    parser.add_argument("--plan-die", type=float, nargs=4, help="outline that the strip and aspect count from")
     args = parser.parse_args()
 
     sizes, blocks = lef_sizes(args.lef)
@@ -144,7 +146,8 @@ def main():
     failures = []
 
     # outline
-    width, height = die[2] - die[0], die[3] - die[1]
+    plan = args.plan_die or die
+    width, height = plan[2] - plan[0], plan[3] - plan[1]
     if abs(width / height - ASPECT) > 0.01:
         failures.append(f"outline is {width / height:.3f}:1, not {ASPECT}:1")
 
@@ -159,13 +162,16 @@ def main():
     cell_area = sum(sizes[item[0]][0] * sizes[item[0]][1] for item in cells)
     utilization = cell_area / (core_area - macro_area)
     print(f"utilization {100 * utilization:.1f}% ({cell_area:.0f} um2 of cells over {core_area - macro_area:.0f} um2)")
-    if utilization > UTILIZATION + UTILIZATION_MARGIN:
-        failures.append(f"utilization {100 * utilization:.1f}% is over {100 * (UTILIZATION + UTILIZATION_MARGIN):.0f}%")
-    if args.final and utilization < UTILIZATION - UTILIZATION_MARGIN:
-        failures.append(f"utilization {100 * utilization:.1f}% is under {100 * (UTILIZATION - UTILIZATION_MARGIN):.0f}%")
+    target = args.utilization
+    if utilization > target + UTILIZATION_MARGIN:
+        failures.append(f"utilization {100 * utilization:.1f}% is over {100 * (target + UTILIZATION_MARGIN):.0f}%")
+    if args.final and utilization < target - UTILIZATION_MARGIN:
+        failures.append(f"utilization {100 * utilization:.1f}% is under {100 * (target - UTILIZATION_MARGIN):.0f}%")
 
     # north strip and macro orientation
-    strip = die[3] - STRIP_SHARE * height
+    strip = plan[3] - STRIP_SHARE * height
+    if die[3] > strip + 1e-3 and die[3] < plan[3] - 1e-3:
+        failures.append(f"the die top at {die[3]:.3f} lies inside the north strip from {strip:.3f}")
     for name, (master, x, y, orient) in macros.items():
         w, h = sizes[master]
         if orient not in ORIENTATIONS:

@@ -32,13 +32,14 @@ def main():
     parser.add_argument("--build", default="build/flow")
     parser.add_argument("--top", default="santorini_dpd")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", default="eco", help="folder of the last routed stage")
     args = parser.parse_args()
     build = Path(args.build)
     keys = pending_keys(Path(args.pending))
     failures = []
 
     # router results
-    checks = build / "route/checks.txt"
+    checks = build / args.stage / "checks.txt"
     if not checks.exists():
         failures.append(f"{checks} is missing")
     else:
@@ -47,7 +48,7 @@ def main():
             print(f"{name} {count}")
             if int(count):
                 failures.append(f"{name}: {count} {' '.join(names)}".strip())
-    drc = build / "route/route_drc.rpt"
+    drc = build / args.stage / "route_drc.rpt"
     if not drc.exists():
         failures.append(f"{drc} is missing")
     else:
@@ -65,7 +66,7 @@ def main():
     # timing by mode and corner
     for mode in MODES:
         for corner in CORNERS:
-            report = build / f"route/timing_{mode}_{corner}.rpt"
+            report = build / args.stage / f"timing_{mode}_{corner}.rpt"
             summary = report.with_suffix(".slack")
             if not report.exists() or not summary.exists():
                 failures.append(f"{report} is missing")

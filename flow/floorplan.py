@@ -17,6 +17,7 @@ ROW = 3.78
 SIDE_PITCH = 4 * 0.42
 EDGE_PITCH = 4 * 0.48
 PIN_REACH = 30.0
+GRID = 0.005
 
 
 def numbers(name):
@@ -118,6 +119,19 @@ def capture_column(tx_banks, fb_banks, core, strip_bottom):
     return x + tx_banks[0].width, (core[1] + stack, strip_bottom)
 
 
+def back_gaps(macros):
+    """Gaps between two macros that turn their backs to each other, one above the other."""
+    gaps = []
+    for lower in macros:
+        for upper in macros:
+            x0 = max(lower.x, upper.x)
+            x1 = min(lower.x + lower.width, upper.x + upper.width)
+            gap = upper.y - (lower.y + lower.height)
+            if x1 > x0 and 0 < gap <= BACK_GAP + ROW and lower.facing == "south" and upper.facing == "north":
+                gaps.append((x0, lower.y + lower.height, x1, upper.y))
+    return gaps
+
+
 def free_spans(blocked, low, high):
     spans = []
     for start, end in sorted(blocked):
@@ -161,7 +175,14 @@ def main():
     objects = json.load(open(sys.argv[1]))
     die = objects["die"]
     core = objects["core"]
-    strip_bottom = die[3] - STRIP_SHARE * (die[3] - die[1])
+
+    # outline of the plan
+    # revision A's die sets the north strip, the macros and the pins; a shorter revision keeps all of them but the
+    # north pins, which follow its own die edge
+    plan = objects.get("plan_die") or die
+    strip_bottom = plan[3] - STRIP_SHARE * (plan[3] - plan[1])
+    if die[3] < strip_bottom - GRID or die[:3] != plan[:3]:
+        raise SystemExit("floorplan: the die cuts more than the north strip off the plan's outline")
     macros = [Macro(record) for record in objects["macros"]]
 
     # macros by query
@@ -201,7 +222,8 @@ def main():
     for macro in macros:
         if macro.y + macro.height > strip_bottom or macro.halo()[3] > strip_bottom:
             raise SystemExit(f"floorplan: {macro.name} enters the north strip")
-        if macro.x < core[0] - 1e-3 or macro.x + macro.width > core[2] + 1e-3 or macro.y < core[1] - 1e-3:
+        if macro.x < core[0] - 1e-3 or macro.x + macro.width > core[2] + 1e-3 or macro.y < core[1] - 1e-3 \
+                or macro.halo()[3] > core[3] + 1e-3:
             raise SystemExit(f"floorplan: {macro.name} leaves the core")
 
     # pins by side
@@ -221,10 +243,10 @@ def main():
 
     engine_centre = (column_east + lane_x) / 2
     west_span = choose_span([central], len(sides["west"]) * SIDE_PITCH, sum(central) / 2)
-    east_spans = free_spans(blocked_along(macros, "east", die), core[1], strip_bottom)
-    east_span = choose_span(east_spans, len(sides["east"]) * SIDE_PITCH, (die[1] + die[3]) / 2)
-    south_spans = free_spans(blocked_along(macros, "south", die), core[0], core[2])
-    south_span = choose_span(south_spans, len(sides["south"]) * EDGE_PITCH, (die[0] + die[2]) / 2)
+    east_spans = free_spans(blocked_along(macros, "east", plan), core[1], strip_bottom)
+    east_span = choose_span(east_spans, len(sides["east"]) * SIDE_PITCH, (plan[1] + plan[3]) / 2)
+    south_spans = free_spans(blocked_along(macros, "south", plan), core[0], core[2])
+    south_span = choose_span(south_spans, len(sides["south"]) * EDGE_PITCH, (plan[0] + plan[2]) / 2)
     north_span = (core[0], core[2])
 
     lines = ["set block [ord::get_db_block]", "set dbu [$block getDbUnitsPerMicron]", ""]
@@ -239,6 +261,11 @@ def main():
     for macro in macros:
         x0, y0, x1, y1 = macro.halo()
         lines.append(f"odb::dbBlockage_create $block {{*}}[lmap value {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}} {{expr {{round($value * $dbu)}}}}]")
+    lines.append("")
+    # a cell in the gap behind two banks reaches the rest only round the end of the column, so the gaps keep none
+    lines.append("# gaps behind macros")
+    for box in back_gaps(macros):
+        lines.append(f"odb::dbBlockage_create $block {{*}}[lmap value {{{' '.join(f'{v:.3f}' for v in box)}}} {{expr {{round($value * $dbu)}}}}]")
     lines.append("")
     lines.append("# pins")
     for side, names in sides.items():

@@ -39,6 +39,17 @@ set margin_x [expr {20 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set plan_die [list 0 0 $die_width $die_height]
+
+# outline of a later revision
+# a given die replaces the derived one, the core keeps the same insets, and the derived outline stays the plan
+# that the macros and pins follow
+if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+  lassign $::env(DIE_AREA) die_width die_height
+  set plan_die $::env(PLAN_DIE)
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+}
 puts [format "floorplan: cells %.0f um2 (scan), projected %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
   $cell_area $projected_area $macro_area $core_width $core_height]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
@@ -58,6 +69,7 @@ set json [open $fp_dir/objects.json w]
 puts $json "\{"
 puts $json [format {"die": [%.3f, %.3f, %.3f, %.3f],} 0 0 $die_width $die_height]
 puts $json [format {"core": [%.3f, %.3f, %.3f, %.3f],} $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts $json [format {"plan_die": [%.3f, %.3f, %.3f, %.3f],} {*}$plan_die]
 puts $json [format {"projected_area": %.1f, "macro_area": %.1f, "utilization": %.3f, "aspect": %.3f,} $projected_area $macro_area $utilization $aspect]
 set items {}
 foreach inst [$block getInsts] {
@@ -92,9 +104,19 @@ source $fp_dir/placement.tcl
 cut_rows -row_min_width 80
 
 # tie cells
-# synthesis drives every constant from one tie cell, so each load gets its own, next to it
-repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+# synthesis drives every constant from one tie cell, so each load gets its own, next to it; a netlist that already
+# has a tie cell for each load keeps its own, names and all
+set shared_ties 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} { incr shared_ties }
+  }
+}
+if {$shared_ties} {
+  repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+  repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+}
 
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def

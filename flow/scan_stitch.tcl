@@ -167,3 +167,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 puts "scan stitch: $lockups lockup latches"
 
 write_db $::env(OUT)
+write_verilog [file rootname $::env(OUT)].v

@@ -60,7 +60,12 @@ modes = ["func"]
 input_ns = [0.0, 3.1]
 output_ns = [0.0, 3.1]
 
-# update throughput at four lanes
+# update throughput, 600/LANES cycles at the two lanes that trial synthesis set
 [[goal]]
 figure = "bench_update_cycles"
-max = 150
+max = 300
+
+# revision A outline, 2724.0 x 2094.12 um, from 58% utilization at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5704400

@@ -32,3 +32,92 @@ def test_scan_shift_fails_on_cell_without_scan_enable():
     assert "scan-shift: FAIL" in result.stdout
     assert "chain 5 of 3 cells did not shift its pattern through" in result.stdout
     assert "chain 0 of" not in result.stdout
+
+
+REVISIONS = CASES / "revisions"
+
+
+def compare(a_def, b_def):
+    command = ["python3", str(ROOT / "checks" / "compare_revisions.py"), str(a_def), str(b_def)]
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=60)
+
+
+def test_compare_revisions_passes_on_kept_edges(tmp_path):
+    report = tmp_path / "report.txt"
+    result = subprocess.run(["python3", "checks/compare_revisions.py", REVISIONS / "a.def", REVISIONS / "b.def",
+                             "--report", report], cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0
+    assert result.stdout.splitlines() == [
+        "compare-revisions: pins west 2, east 1, south 3, north 4, 2 macros compared, "
+        "die height 2094.12 um in A, 1968.47 um in B, 0 differences: PASS"]
+    assert report.read_text() == result.stdout
+
+
+@pytest.mark.parametrize("case, messages", [
+    ("b_east_moved", ["east pin scan_in[0]: location (2723.64 1453.2) in A, (2723.64 1457.04) in B"]),
+    ("b_north_x", ["north pin coef_data[1]: x 1342.56 in A, 1344.48 in B"]),
+    ("b_north_order", ["north pin coef_data[0]: number 1 from the west in A, 2 in B",
+                       "north pin coef_data[1]: number 2 from the west in A, 1 in B"]),
+    ("b_macro_moved", [r"macro g_lane\[0\].u_lane.u_bank.u_macro: location (2011.57 971.46) in A, "
+                       "(2011.57 980.28) in B"]),
+])
+def test_compare_revisions_fails_on_changed_revision(case, messages):
+    result = compare(REVISIONS / "a.def", REVISIONS / f"{case}.def")
+    lines = result.stdout.splitlines()
+    assert result.returncode == 1
+    assert lines[-1].endswith("FAIL")
+    for message in messages:
+        assert message in lines
+
+
+@pytest.mark.parametrize("old, new, message", [
+    ("+ FIXED ( 1465440 1968110 )", "+ FIXED ( 1465440 2093760 )",
+     "north pin coef_valid: location (1465.44 2093.76) is not on B's north edge at y 1968.47"),
+    ("    - tx_tdata[0] + NET tx_tdata[0] + DIRECTION INPUT + USE SIGNAL\n", "    - tx_data[0] + NET tx_tdata[0]"
+     " + DIRECTION INPUT + USE SIGNAL\n", "pin tx_tdata[0] is in A only"),
+    ("RM_IHPSG13_1P_512x64_c2_bm_bist", "sg13g2_buf_2",
+     "macro u_capture.u_tx_bank_0.u_macro: master RM_IHPSG13_1P_512x64_c2_bm_bist in A, sg13g2_buf_2 in B"),
+    ("FIXED ( 360 927780 ) N", "FIXED ( 360 927780 ) FS", "west pin fb_tdata[0]: orientation N in A, FS in B"),
+    ("+ USE POWER", "+ USE POWER + SHIELDNET VSS", "cannot read pin clause 'SHIELDNET VSS'"),
+    ("PINS 10 ;", "PINS 11 ;", "PINS announces 11 entries and holds 10"),
+    ("END PINS\n", "", "cannot read 'SPECIALNETS 2'"),
+    ("\nPINS 10 ;", "\nPIN_LIST 10 ;", "PINS missing"),
+    ("FIXED ( 2011570 971460 ) N ;", "FIXED ( 2011570 971460 ) N",
+     "line 10: cannot read 'FIXED ( 2011570 971460 ) N - u_capture"),
+])
+def test_compare_revisions_fails_on_unreadable_or_changed_input(tmp_path, old, new, message):
+    text = (REVISIONS / "b.def").read_text()
+    assert old in text
+    b_def = tmp_path / "b.def"
+    b_def.write_text(text.replace(old, new, 1))
+    result = compare(REVISIONS / "a.def", b_def)
+    assert result.returncode == 1
+    assert message in result.stdout
+    assert result.stdout.rstrip().endswith("FAIL")
+
+
+def test_compare_revisions_fails_on_missing_file(tmp_path):
+    result = compare(REVISIONS / "a.def", tmp_path / "missing.def")
+    assert result.returncode == 1
+    assert result.stdout.rstrip().endswith("a DEF file could not be read: FAIL")
+
+
+IR_SOURCES = CASES / "ir_sources"
+
+
+def test_ir_sources_feeds_each_strap_at_chip_crossings(tmp_path):
+    out = tmp_path / "sources.toml"
+    result = subprocess.run(["python3", "flow/ir_sources.py", IR_SOURCES / "grid.def", out], cwd=ROOT,
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+    text = out.read_text()
+    assert 'sources.VDD = [["TopMetal1", 29.600, 45.000], ["TopMetal1", 29.600, 225.000], ' \
+        '["TopMetal1", 105.200, 45.000], ["TopMetal1", 105.200, 225.000]]' in text
+    assert 'sources.VSS = [["TopMetal1", 67.400, 135.000]]' in text
+
+
+def test_ir_sources_fails_on_net_without_straps(tmp_path):
+    result = subprocess.run(["python3", "flow/ir_sources.py", IR_SOURCES / "no_vss_strap.def", tmp_path / "out.toml"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode != 0
+    assert "no TopMetal1 straps on VSS" in result.stdout + result.stderr

@@ -49,7 +49,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place cts route eco timing gds views picture signoff-early ci-flow clean_flow FORCE
-.PHONY: revision_b floorplan_b place_b route_b eco_b timing_b gds_b views_b
+.PHONY: picture_b revision_b floorplan_b place_b route_b eco_b timing_b gds_b views_b
 all: views views_b
 
 synth: $(B)/synth/synth.v
@@ -193,12 +193,15 @@ $(1)/timing_shift_$(3).rpt: $(1)/$(3).spef flow/timing.tcl
 $(1)/clocks_$(3).rpt: $(1)/$(3).spef flow/clock_report.tcl flow/sram_pins.tcl
 	@IN=$(2).odb CORNER=$(3) CORNER_LIBS="$$(CORNER_LIBS_$(3))" SPEF=$$< REPORT=$$@ \
 	  $$(call layout,flow/clock_report.tcl,$(1)/clocks_$(3).log)
+$(1)/latency_%_$(3).rpt: $(1)/$(3).spef flow/clock_latency.tcl
+	@IN=$(2).odb CORNER=$(3) CORNER_LIBS="$$(CORNER_LIBS_$(3))" SPEF=$$< MODE_SDC=$$(MODE_SDC_$$*) REPORT=$$@ \
+	  $$(call layout,flow/clock_latency.tcl,$(1)/latency_$$*_$(3).log)
 endef
 $(foreach folder,$(B) $(BB),$(foreach corner,slow typ fast,\
   $(eval $(call corner_timing,$(folder)/route,$(folder)/route/routed,$(corner)))\
   $(eval $(call corner_timing,$(folder)/eco,$(folder)/eco/eco,$(corner)))))
 timing_reports = $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(1)/eco/timing_$(mode)_$(corner).rpt)) \
-  $(foreach corner,slow typ fast,$(1)/eco/clocks_$(corner).rpt)
+  $(foreach corner,slow typ fast,$(1)/eco/clocks_$(corner).rpt $(1)/eco/latency_func_$(corner).rpt $(1)/eco/latency_shift_$(corner).rpt)
 TIMING_REPORTS := $(call timing_reports,$(B))
 timing: $(TIMING_REPORTS)
 timing_b: $(call timing_reports,$(BB))
@@ -208,32 +211,70 @@ gds: $(B)/gds/$(TOP).gds
 gds_b: $(BB)/gds/$(TOP).gds
 
 # hand-off views
-# the Liberty views are written from constraints without driving cells, which would count the clock port's driver
-# into every arc
+# every timing view and stand-alone constraint file is written in a session that holds its corner alone, because
+# with several corners loaded the fast view gets the slow clock-to-output. The Liberty views are written from
+# constraints without driving cells, which would count the clock port's driver into every arc.
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+LEF_CHECK := --power VDD --ground VSS --supply-layer TopMetal1 --signal-layers Metal1,Metal2,Metal3,Metal4,Metal5 \
+  --obstructions Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+
+# $(1) is the revision's build folder, $(2) its final database without the suffix, whose folder holds the SPEF of
+# each corner, $(3) the mode and $(4) the corner
+define handoff_sdc
+$(1)/views/$$(TOP)_$(3)_$(4).sdc: $(dir $(2))$(4).spef $$(MODE_SDC_$(3)) flow/views.tcl flow/handoff_sdc.tcl
+	@mkdir -p $(1)/views
+	@rm -f $(1)/views/slack_$(3)_$(4).project
+	@IN=$(2).odb CORNER=$(4) CORNER_LIBS="$$(CORNER_LIBS_$(4))" SPEF=$$< MODE_SDC=$$(MODE_SDC_$(3)) VIEW=sdc OUT=$$@ \
+	  FIGURES=$(1)/views/slack_$(3)_$(4).project $$(call layout,flow/views.tcl,$(1)/views/sdc_$(3)_$(4).log) \
+	  || { rm -f $$@; exit 1; }
+$(1)/views/slack_$(3)_$(4).rpt: $(1)/views/$$(TOP)_$(3)_$(4).sdc flow/check_views.py
+	@rm -f $(1)/views/slack_$(3)_$(4).handoff
+	@IN=$(2).odb CORNER=$(4) CORNER_LIBS="$$(CORNER_LIBS_$(4))" SPEF=$(dir $(2))$(4).spef MODE_SDC=$$< VIEW=readback \
+	  FIGURES=$(1)/views/slack_$(3)_$(4).handoff $$(call layout,flow/views.tcl,$(1)/views/readback_$(3)_$(4).log); \
+	  $$(PYTHON) flow/check_views.py slack $(1)/views/slack_$(3)_$(4).project $(1)/views/slack_$(3)_$(4).handoff \
+	  --label "$(3) $(4)" > $$@.new && mv $$@.new $$@ || { cat $$@.new; rm -f $$@.new; exit 1; }
+endef
+
+# $(1) is the revision's build folder and $(2) its final database without the suffix
 define revision_views
 $(1)/views/model.sdc: $$(SDC)
 	@mkdir -p $(1)/views
 	@grep -v '^set_driving_cell' $$< > $$@
-$(1)/views/$$(TOP)_%.lib: $(1)/eco/%.spef $(1)/views/model.sdc flow/views.tcl
-	@IN=$(1)/eco/eco.odb CORNER=$$* CORNER_LIBS="$$(CORNER_LIBS_$$*)" SPEF=$$< MODE_SDC=$(1)/views/model.sdc VIEW=lib OUT=$$@ \
-	  $$(call layout,flow/views.tcl,$(1)/views/lib_$$*.log)
-$(1)/views/$$(TOP).lef: $(1)/eco/slow.spef flow/views.tcl
+$(1)/views/$$(TOP)_%.lib: $(dir $(2))%.spef $(1)/views/model.sdc flow/views.tcl
+	@IN=$(2).odb CORNER=$$* CORNER_LIBS="$$(CORNER_LIBS_$$*)" SPEF=$$< MODE_SDC=$(1)/views/model.sdc VIEW=lib OUT=$$@ \
+	  $$(call layout,flow/views.tcl,$(1)/views/lib_$$*.log) || { rm -f $$@; exit 1; }
+$(1)/views/liberty.rpt: $$(foreach corner,$$(VIEW_CORNERS),$(1)/views/$$(TOP)_$$(corner).lib) flow/check_views.py
+	@$$(PYTHON) flow/check_views.py liberty $$(filter %.lib,$$^) --cell $$(TOP) > $$@.new && mv $$@.new $$@ \
+	  || { cat $$@.new; rm -f $$@.new; exit 1; }
+$(1)/views/$$(TOP).lef: $(2).def flow/views.tcl flow/check_views.py
 	@mkdir -p $(1)/views
-	@IN=$(1)/eco/eco.odb CORNER=slow CORNER_LIBS="$$(SLOW_LIBS)" SPEF=$$< MODE_SDC=$$(SDC) VIEW=abstract OUT=$$@ \
-	  $$(call layout,flow/views.tcl,$(1)/views/abstract.log)
-$(1)/views/$$(TOP)_%.spef: $(1)/eco/%.spef
+	@IN=$(2).odb VIEW=abstract OUT=$$@ $$(call layout,flow/views.tcl,$(1)/views/abstract.log) || { rm -f $$@; exit 1; }
+	@$$(PYTHON) flow/check_views.py lef $$@ --macro $$(TOP) --netlist $(2).v $$(LEF_CHECK) > $(1)/views/lef.rpt \
+	  || { cat $(1)/views/lef.rpt; rm -f $$@; exit 1; }
+$(1)/views/$$(TOP)_%.spef: $(dir $(2))%.spef
 	@cp $$< $$@
-$(1)/views/$$(TOP).v: $(1)/eco/eco.def
+$(1)/views/$$(TOP).v: $(2).def
 	@mkdir -p $(1)/views
-	@cp $(1)/eco/eco.v $$@
+	@cp $(2).v $$@
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(1),$(2),$(mode),$(corner)))))
 endef
-$(eval $(call revision_views,$(B)))
-$(eval $(call revision_views,$(BB)))
-view_files = $(1)/views/$(TOP).lef $(1)/views/$(TOP).v \
-  $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(TOP)_$(corner).lib $(1)/views/$(TOP)_$(corner).spef)
+$(eval $(call revision_views,$(B),$(B)/eco/eco))
+$(eval $(call revision_views,$(BB),$(BB)/eco/eco))
+view_files = $(1)/views/$(TOP).lef $(1)/views/$(TOP).v $(1)/views/liberty.rpt \
+  $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(TOP)_$(corner).lib $(1)/views/$(TOP)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/views/slack_$(mode)_$(corner).rpt))
 views: $(call view_files,$(B)) gds
 views_b: $(call view_files,$(BB)) gds_b
+
+# committed views
+# the abstract and the Liberty views are kept under views/, and sign-off holds them to the ones that it rebuilds
+commit_views = mkdir -p $(2) && cp $(1)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(TOP)_$(corner).lib) $(2)/
+.PHONY: update_views update_views_b
+update_views: $(call view_files,$(B))
+	@$(call commit_views,$(B),views/a)
+update_views_b: $(call view_files,$(BB))
+	@$(call commit_views,$(BB),views/b)
 
 # pictures
 picture: $(B)/place/placed.png $(B)/eco/eco.png

@@ -121,3 +121,70 @@ def test_ir_sources_fails_on_net_without_straps(tmp_path):
                             cwd=ROOT, capture_output=True, text=True, timeout=60)
     assert result.returncode != 0
     assert "no TopMetal1 straps on VSS" in result.stdout + result.stderr
+
+
+VIEWS = CASES / "views"
+
+
+def check_views(*arguments):
+    return subprocess.run(["python3", "flow/check_views.py", *map(str, arguments)], cwd=ROOT,
+                          capture_output=True, text=True, timeout=60)
+
+
+def test_lef_check_fails_without_ground_pin_and_metal5_obstruction():
+    result = check_views("lef", VIEWS / "santorini_dpd.lef", "--macro", "santorini_dpd",
+                         "--netlist", VIEWS / "santorini_dpd.v")
+    assert result.returncode == 1
+    assert "lef: no supply pin VSS" in result.stdout
+    assert "lef: no obstruction on Metal5" in result.stdout
+    assert "lef: obstruction on TopMetal2, which the block must leave free" in result.stdout
+    assert "lef: netlist ports without a pin (1): scan_en" in result.stdout
+    assert result.stdout.rstrip().endswith("lef: FAIL")
+
+
+def test_lef_check_passes_once_the_faults_are_mended(tmp_path):
+    text = (VIEWS / "santorini_dpd.lef").read_text()
+    text = text.replace("    LAYER TopMetal2 ;\n     RECT  0 0 200 150 ;\n", "")
+    text = text.replace("    LAYER TopMetal1 ;\n     RECT", "    LAYER Metal5 ;\n     RECT  0 0 200 150 ;\n"
+                        "    LAYER TopMetal1 ;\n     RECT")
+    ground = ("  PIN VSS\n    DIRECTION INOUT ;\n    USE GROUND ;\n    PORT\n      LAYER TopMetal1 ;\n"
+              "        RECT  70 0 74 150 ;\n    END\n  END VSS\n")
+    scan_en = ("  PIN scan_en\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER Metal3 ;\n"
+               "        RECT  199.28 40.1 200 40.3 ;\n    END\n  END scan_en\n")
+    text = text.replace("  OBS\n", ground + scan_en + "  OBS\n")
+    lef = tmp_path / "santorini_dpd.lef"
+    lef.write_text(text)
+    result = check_views("lef", lef, "--macro", "santorini_dpd", "--netlist", VIEWS / "santorini_dpd.v")
+    assert result.returncode == 0, result.stdout
+    assert "lef: 5 signal pins (Metal2 2, Metal3 3), supply shapes on TopMetal1 (VDD 2, VSS 1)" in result.stdout
+
+
+def test_lef_check_fails_on_missing_file(tmp_path):
+    result = check_views("lef", tmp_path / "santorini_dpd.lef", "--macro", "santorini_dpd")
+    assert result.returncode == 1
+    assert "was not written" in result.stdout
+
+
+def test_liberty_check_fails_on_fast_view_with_slow_clock_to_output():
+    result = check_views("liberty", *(VIEWS / f"santorini_dpd_{corner}.lib" for corner in ("slow", "typ", "fast")),
+                         "--cell", "santorini_dpd")
+    assert result.returncode == 1
+    assert "liberty: coef_valid clock to output [2.99766, 1.88001, 2.99766] ns" in result.stdout
+    assert "pkt_out_tvalid clock to output" not in result.stdout
+    assert result.stdout.rstrip().endswith("liberty: FAIL")
+
+
+def test_slack_check_fails_on_outputs_without_reconvergence_credit():
+    result = check_views("slack", VIEWS / "slack_func_slow.project", VIEWS / "slack_func_slow.handoff",
+                         "--label", "func slow")
+    assert result.returncode == 1
+    assert "slack: coef_valid setup slack 3.0952 ns against 3.1658 ns" in result.stdout
+    assert "slack: coef_data[0] hold slack 0.5346 ns against 0.6051 ns" in result.stdout
+    assert "coef_ready" not in result.stdout
+    assert result.stdout.rstrip().endswith("slack: FAIL")
+
+
+def test_slack_check_fails_on_missing_figures(tmp_path):
+    result = check_views("slack", VIEWS / "slack_func_slow.project", tmp_path / "slack_func_slow.handoff")
+    assert result.returncode == 1
+    assert "was not written" in result.stdout

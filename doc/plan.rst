@@ -218,7 +218,7 @@ Readiness is then checked column by column. The slot counter holds, for all lane
 
 The parameter table, eps, r1, the error and the saturation flag are held once. Each is written for the next update only after the pass of the current update has taken it, which follows from the order of the schedule and is checked by assertions. A column of the table becomes ready when its c and s are written and is taken when the last slot of its span reads it. A discarded update waits for its columns and eps like any other and then runs on its constants. The first weight slot of a pass takes eps, requests the desired sample for the error of the pass and reserves the snapshot buffer.
 
-The rate measured by the engine testbench is given below as ``TRAIN_CYCLES`` over ``UPDATES`` for its runs of 100 updates or more, with a basis that takes 530 cycles for a block. The limit is 150 cycles.
+The rate measured by the engine testbench is given below as ``TRAIN_CYCLES`` over ``UPDATES`` for its runs of 100 updates or more, with a basis that takes 530 cycles for a block. The specification's limit is 600/``LANES`` cycles, 300 at two lanes.
 
 .. list-table:: Cycles per update
    :header-rows: 1
@@ -240,6 +240,45 @@ The rate measured by the engine testbench is given below as ``TRAIN_CYCLES`` ove
      - 87.2
 
 At two lanes every pass follows its predecessor directly, and the cycles beyond the slot count are those of the basis of block 0, the projection-only pass and the last set of each run. From three lanes up, a pass waits for the saturation flag of its update, which is decided about 20 cycles after column 1 of the previous pass has issued.
+
+Column readiness at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At two lanes the column hold never acts, because the parameters of a column always reach the table before the next pass needs them.
+
+The parameters of column j for the next update are in the table, and its ready bit is set, 38 cycles after the last slot of its span has issued. The path from that slot to the table has a fixed length (command bus, lane pipeline, adder tree, a(j), running sum, square root, reciprocal, c and s products), and nothing on it waits, because the sums of two columns arrive at least three cycles apart and eps uses the shared multipliers only in cycles without a parameter.
+
+The first slot of column j in the next pass issues at the earliest 137 - w(j) cycles after that last slot, where w(j) is the width of the column's span. This is the distance when no slot is held, since a pass starts at the earliest in the cycle after the previous pass has issued its last slot (136 slots a pass at two lanes). A hold in either pass, and a late start of the next pass, only lengthen it. At two lanes w(j) is 3 to 10 slots, so the parameters are ready at least 127 - 38 = 89 cycles before they are read.
+
+.. list-table:: Readiness margin at two lanes, from the testbench runs
+   :header-rows: 1
+
+   * - Column
+     - Span width w(j)
+     - Margin (cycles)
+   * - 20 to 15
+     - 3
+     - 96
+   * - 6
+     - 8
+     - 91
+   * - 1
+     - 10
+     - 89
+
+The measured margin is exactly 137 - w(j) - 38 for every column, in every pass of every run that trains, and the column hold was never asserted. It follows that at two lanes the ready bits have no effect at the ports. In particular, if the last slot of a column's span failed to release its ready bit, the coefficients, the result registers and the timing of the packets would stay the same. Column 1 and the weight slots also wait for eps of the update, which is a separate condition that does act. The bound is derived for two lanes, as built, and must be worked out again for another lane count.
+
+Training start
+~~~~~~~~~~~~~~
+
+The training controller in ``dpd_rotparam`` receives the training start only while it is idle (``train_start`` implies the idle state of ``dpd_train_ctl``), so the start of the training cycle count (``TRAIN_CYCLES``) needs no condition on that state.
+
+The start is a one-cycle pulse from the run sequencer's prepare state, which is entered once in a run, after the alignment. The alignment begins only when the capture is over, and the capture is over, even when a sample reset aborts it, only after the fresh factor has been written. The training controller is away from its idle state before the training only for that factor write, and it returns to idle in the cycle of ``init_done``. A run that trains ends only on ``train_done``, which the controller raises in the cycle in which it returns to idle, and an adapter reset puts it in idle. The controller's clock gate is open when the pulse arrives, since the engine enable is set at the start of a fresh run, and at the end of the alignment of a continued run, one cycle before the pulse. No sequence of packets, samples or resets can therefore start the training while the controller is busy.
+
+Clock enables
+~~~~~~~~~~~~~
+
+The root clock gate enables are not observable at the ports, so the testbench, which sees only the ports, does not check them. They are covered by the idle power measurement on the final netlist, whose failing case holds the root gates open.
 
 Factor loop
 ~~~~~~~~~~~

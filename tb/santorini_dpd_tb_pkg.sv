@@ -1950,14 +1950,42 @@ package santorini_dpd_tb_pkg;
       end
     endtask
 
+    // cases named in +case, split at commas
+    function void split_names(string list, ref string names[$]);
+      int first;
+      names.delete();
+      first = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == ",") begin
+          if (i > first) begin
+            names.push_back(list.substr(first, i - 1));
+          end
+          first = i + 1;
+        end
+      end
+    endfunction
+
+    // each case starts after an adapter reset of its own, as the model's runs do
     task test_model();
       string between;
+      string names[$];
       if (!$value$plusargs("between=%s", between)) begin
         between = "";
       end
+      split_names(case_name, names);
+      if (names.size() == 0) begin
+        fail("+test=model needs +case");
+        return;
+      end
       power_up(1'b1, 1'b1, reset_length);
       access_after_adapter_reset("the power-up reset");
-      run_case_runs(case_name, between);
+      foreach (names[i]) begin
+        if (i > 0) begin
+          apply_reset(1'b1, 1'b0, reset_length, $sformatf("adapter reset before the %s case", names[i]), 1'b0);
+          access_after_adapter_reset($sformatf("the adapter reset before the %s case", names[i]));
+        end
+        run_case_runs(names[i], between);
+      end
       drain(case_name);
     endtask
 

@@ -363,3 +363,45 @@ def test_case_expectations_match_model(name):
             fb_dropped = any(word >> 16 for word in gaps)
         result = model.run(tx, fb, config, tx_dropped=tx_dropped, fb_dropped=fb_dropped)
         assert read_hex(os.path.join(directory, "expect.hex")) == gen_cases.expect_words(result)
+
+
+# lane attribution of the overflow and clamp flags
+
+def case_inputs(directory):
+    tx = [unpack_sample(word) for word in read_hex(os.path.join(directory, "tx.hex"))]
+    fb = [unpack_sample(word) for word in read_hex(os.path.join(directory, "fb.hex"))]
+    config = dict(zip(REGISTER_ORDER, read_hex(os.path.join(directory, "config.hex"))))
+    return tx, fb, config
+
+
+def test_lane_split_adds_up_on_both_lanes():
+    model = DpdModel()
+    directories = case_runs("saturation")
+    model.run(*case_inputs(directories[0]))
+    result, passes = gen_cases.lane_trace(*case_inputs(directories[1]), model=model)
+    assert result.overflow and result.discards
+    assert set().union(*(flags.overflow_lanes for flags in passes)) == {0, 1}
+    assert set().union(*(flags.clamping_lanes() for flags in passes)) == {0, 1}
+
+
+@pytest.mark.parametrize("lane", [1, 0])
+def test_lane_overflow_case_overflows_in_one_lane(lane):
+    tx, fb, config = case_inputs(case_runs("lane_overflow")[1 - lane])
+    result, passes = gen_cases.lane_trace(tx, fb, config)
+    assert result.overflow
+    assert passes[-1].overflow_lanes == {lane}
+    assert not any(flags.overflow_lanes for flags in passes[:-1])
+    lost, _ = gen_cases.lane_trace(tx, fb, config, lost_lane=lane)
+    assert not lost.overflow
+    assert gen_cases.expect_words(lost) != gen_cases.expect_words(result)
+
+
+@pytest.mark.parametrize("lane, discarded", [(1, [0, 1]), (0, [0])])
+def test_lane_clamp_case_discards_on_one_lane(lane, discarded):
+    tx, fb, config = case_inputs(case_runs("lane_clamp")[1 - lane])
+    result, passes = gen_cases.lane_trace(tx, fb, config)
+    assert result.discards == len(discarded)
+    assert gen_cases.clamp_alone_updates(passes, result.updates, config["LAMBDA_ISQRT"], lane) == discarded
+    lost, _ = gen_cases.lane_trace(tx, fb, config, lost_lane=lane)
+    assert lost.discards == 0
+    assert gen_cases.expect_words(lost) != gen_cases.expect_words(result)

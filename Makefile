@@ -41,11 +41,10 @@ B := build/flow
 BB := build/flow_b
 
 # content stamps: a stage runs again only when the bytes of its inputs change
+# (one shell line with its own file name, so that two make runs in one tree cannot interleave a stamp)
 define stamp
-@mkdir -p $(dir $@)
-@sha256sum $(1) > $@.new
-@echo "$(TOP) $(RTL_FILES) $(2)" >> $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@mkdir -p $(dir $@); new=$@.$$$$; { sha256sum $(1); echo "$(TOP) $(RTL_FILES) $(2)"; } > $$new && \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: all synth floorplan place cts route eco timing gds views picture signoff-early ci-flow clean_flow FORCE

@@ -32,6 +32,9 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
 puts "clock tree: [llength $roots] root gates at the adapt_clk pin"
 detailed_placement
 
+# the tree builder and the repairs move placed gates toward their loads, which took the trunk across the die in R05
+foreach inst $roots { $inst setPlacementStatus FIRM }
+
 # SRAM clock pins
 # each SRAM is taken off its unit's clock while the tree is built, and hung on a tap of its own afterwards
 set srams {}

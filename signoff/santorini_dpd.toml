@@ -6,3 +6,12 @@ patience = 3
 synth = "build/flow/synth/synth.v"
 def = "build/flow/eco/eco.def"
 gds = "build/flow/gds/santorini_dpd.gds"
+
+# hand-off views, committed for integration
+[[rebuilt]]
+committed = "views/a/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/a/*.lib"
+built = "build/flow/views/*.lib"

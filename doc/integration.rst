@@ -1,0 +1,340 @@
+Santorini-DPD integration notes
+===============================
+
+Santorini-DPD is one flat block, ``santorini_dpd``, on IHP SG13G2. It has two clocks, adapt_clk at 130 MHz and sample_clk at 122.88 MHz, which are asynchronous in the functional mode, and twelve SRAMs. The block ships in two revisions built from one netlist. Revision A has the outline below. Revision B is the same block with a full-width strip taken off its north edge, where the predistorter of the next stepping grows. The ports and their behaviour are given in the interface specification (Santorini-DPD interface), and this page gives what the chip needs to place, supply, clock, constrain and test the block.
+
+Figures measured on a layout name the run that gave them, as listed in the run table. They are from revision A's routed layout of run R05 (R05 layout) and will be replaced by those of the signed-off layouts of both revisions.
+
+Outline
+-------
+
+Coordinates are in um from the south-west corner of the die, which is the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Die (um)
+     - Core (um)
+     - Die area
+     - Utilization
+   * - A
+     - 2724.0 x 2094.12
+     - (9.6, 7.56) to (2714.4, 2086.56)
+     - 5.704 mm2
+     - 57.7% (R05 layout)
+   * - B
+     - 2724.0 x 1968.47
+     - A's insets, rounded down to whole rows at the north
+     - 5.362 mm2
+     - about 64% (planned)
+
+Revision B's die height is 94% of revision A's, rounded down to the 5 nm grid, so the strip is 125.65 um high. No macro or macro halo lies in it and no west or east pin enters it, so revision B keeps every macro where revision A has it. The highest macro is the upper lane bank (``g_lane[1].u_lane.u_bank.u_macro``), whose north edge is at y = 1966.49, 1.98 um below revision B's north edge. Its pins face south, so it has no halo on that side.
+
+The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply straps. TopMetal2 belongs to the chip, which can route across the block on that layer alone.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and reach 0.72 um into the die from its edge, so a pin's centre lies 0.36 um inside the edge. Pins on the west and east edges are on Metal3 at a pitch of 1.68 um, and pins on the south and north edges are on Metal2 at a pitch of 1.92 um. The table lists each edge's pins in order, from south to north on the west and east edges and from west to east on the south and north edges. A bus takes one pitch per bit with bit 0 first. Positions are pin centres along the edge (R05 layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - First
+     - Last
+   * - west
+     - ``fb_tdata[0]`` to ``fb_tdata[31]``
+     - 927.78
+     - 979.86
+   * - west
+     - ``fb_tvalid``, ``sample_clk``, ``sample_rst_n``
+     - 981.54
+     - 984.90
+   * - west
+     - ``tx_tdata[0]`` to ``tx_tdata[31]``
+     - 986.58
+     - 1038.66
+   * - west
+     - ``tx_tvalid``
+     - 1040.34
+     - 1040.34
+   * - south
+     - ``pkt_in_tdata[0]`` to ``pkt_in_tdata[31]``
+     - 2500.80
+     - 2560.32
+   * - south
+     - ``pkt_in_tlast``, ``pkt_in_tready``, ``pkt_in_tvalid``
+     - 2562.24
+     - 2566.08
+   * - south
+     - ``adapt_clk``, ``adapt_rst_n``
+     - 2568.00
+     - 2569.92
+   * - south
+     - ``pkt_out_tdata[0]`` to ``pkt_out_tdata[31]``
+     - 2571.84
+     - 2631.36
+   * - south
+     - ``pkt_out_tlast``, ``pkt_out_tready``, ``pkt_out_tvalid``
+     - 2633.28
+     - 2637.12
+   * - north
+     - ``coef_data[0]`` to ``coef_data[63]``
+     - 1340.64
+     - 1461.60
+   * - north
+     - ``coef_ready``, ``coef_valid``
+     - 1463.52
+     - 1465.44
+   * - east
+     - ``scan_en``, ``test_mode``
+     - 1449.84
+     - 1451.52
+   * - east
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - 1453.20
+     - 1464.96
+   * - east
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - 1466.64
+     - 1478.40
+
+The north pins sit on the die edge of their revision, at y = 2093.76 in revision A and y = 1968.11 in revision B, with the same x positions and order in both. The west, east and south pins have the same coordinates in both revisions.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS. The SRAMs' periphery and array supplies are both tied to VDD inside the block. The supply pins are TopMetal1 straps that run north to south over the full height of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width
+     - Centres
+     - Count
+   * - VDD
+     - TopMetal1
+     - 4.0 um
+     - x = 29.6 + 75.6 k
+     - 36 (k = 0 to 35)
+   * - VSS
+     - TopMetal1
+     - 4.0 um
+     - x = 67.4 + 75.6 k
+     - 36 (k = 0 to 35)
+
+VDD and VSS straps therefore alternate every 37.8 um. Below them the block has Metal1 rails along the rows and Metal5 straps from west to east, 2.0 um wide, with a strap of each net every 14 rows (52.92 um) and via stacks from Metal1 to TopMetal1 at every crossing. Over each SRAM the Metal5 straps are 2.0 um wide at a pitch of 30 um and join the SRAM's Metal4 supply pins. The chip connects to the TopMetal1 straps from its TopMetal2 grid.
+
+Chip grid
+---------
+
+The block assumes that the chip feeds it from TopMetal2 straps that run west to east across it, 10 um wide, with VDD and VSS alternating every 90 um (each net at a pitch of 180 um). Measured from the block's south edge, the VDD straps are centred at y = 45 + 180 k um and the VSS straps at y = 135 + 180 k um. Each chip strap joins the block's TopMetal1 straps of its net where it crosses them, through TopVia2 arrays, so the block is fed at 432 points on VDD and 396 on VSS in revision A (12 VDD and 11 VSS chip straps across 36 straps of each net), and at 396 on each net in revision B, whose die ends below the twelfth VDD strap.
+
+The static IR drop of the sign-off run is computed with the supply entering at exactly these crossings (``signoff/santorini_dpd.sources.toml``, written by ``flow/ir_sources.py`` from the final layout). The drop of the chip grid down to TopMetal2 is the chip's and adds to the block's. A chip grid with wider spacing moves the feed points apart, and the block's figure must then be computed again.
+
+Clocks
+------
+
+Each clock enters at one port and is distributed by a buffered tree. adapt_clk ends in a root clock gate for each unit and lane, enabled by the packet controller, with gates inferred by synthesis below them. sample_clk has one root gate, which is opened only for a capture. A register or SRAM pin with no gate on its path is ungated. Between runs only the ungated part toggles. It is the clock trunk with 63 registers on adapt_clk (36 in the packet controller, 26 synchronizer and reset synchronizer stages, and the capture-ready flag) and 22 registers on sample_clk (synchronizer and reset synchronizer stages) in the R05 layout.
+
+The insertion delay is the latency from the clock port to the clock pins. The table gives the late arrival of the rising edge with the constraints' 5% derate on extracted parasitics (R05 layout). Both modes were measured and give the same figures, since the constants of the shift mode do not change the clock network. Skew is the maximum less the minimum register latency. The flow's clock reports (``flow/clock_report.tcl`` and ``flow/clock_latency.tcl``) give these figures at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Register min, mean, max (ns)
+     - Skew (ns)
+     - SRAM clock pins (ns)
+     - SRAM lead (ns)
+   * - adapt_clk
+     - slow
+     - 13,485
+     - 2.124, 2.242, 2.481
+     - 0.358
+     - 1.616 to 1.932
+     - 0.339 to 0.612
+   * - adapt_clk
+     - typical
+     - 13,485
+     - 1.351, 1.428, 1.596
+     - 0.244
+     - 1.037 to 1.269
+     - 0.176 to 0.383
+   * - adapt_clk
+     - fast
+     - 13,485
+     - 0.898, 0.953, 1.098
+     - 0.200
+     - 0.701 to 0.880
+     - 0.085 to 0.252
+   * - sample_clk
+     - slow
+     - 1,225
+     - 2.464, 2.519, 2.603
+     - 0.139
+     - 
+     - 
+   * - sample_clk
+     - typical
+     - 1,225
+     - 1.611, 1.644, 1.713
+     - 0.101
+     - 
+     - 
+   * - sample_clk
+     - fast
+     - 1,225
+     - 1.120, 1.143, 1.201
+     - 0.081
+     - 
+     - 
+
+Every SRAM is clocked by adapt_clk from a tap of its own ahead of the registers at its pins. The lead is the mean latency of those registers less the latency at the SRAM's clock pin. It is planned at about 0.5 ns at the slow corner and is between 0.548 and 0.612 ns there for eleven of the twelve SRAMs. The feedback bank ``u_capture.u_fb_bank_1`` has the least lead at every corner (0.339 ns slow, 0.176 ns typical, 0.085 ns fast). The lane banks' two clock pins, ``A_CLK`` and ``B_CLK``, share one tap.
+
+At the slow corner the adapter's mean register latency of 2.242 ns is spent as 0.872 ns in the trunk up to the first gate, 0.233 ns in the root gates, 0.829 ns in the branches below them, 0.135 ns in inferred gates and 0.172 ns in the last buffer and its wires (R05 layout). Wire delay is 8% of it. The latency comes from the eleven or twelve cell levels between the port and the registers, about 0.2 ns each.
+
+The chip's clock tree must count each clock port as a sink whose insertion delay is the block's mean register latency, because the port budgets below count from that time. In the shift mode both clock ports must be driven in phase. The block is timed with no skew between the two ports and a hold uncertainty of 0.05 ns, and its sample tree reaches its registers 0.277 ns later on average than the adapter tree at the slow corner (R05 layout).
+
+Port budgets
+------------
+
+A port budget is the time that the chip takes of the period outside the block. At every corner it counts from the clock edge as it reaches the block's registers at that clock's mean latency, not from the edge at the clock port. An input delay of 3.3 ns, for example, lets data reach the pin 3.3 ns after that edge. In the constraints every input, the clocks included, is driven by an ``sg13g2_buf_4`` and every output drives 10 fF. Every minimum delay is 0 ns against the same edge. The budgets are the specification's and are locked for sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Edge
+     - Input delay (ns)
+     - Output delay (ns)
+     - Mode
+   * - ``tx_tdata``, ``tx_tvalid``, ``fb_tdata``, ``fb_tvalid``
+     - sample_clk
+     - west
+     - 3.3
+     - 
+     - func, shift
+   * - ``pkt_in_tdata``, ``pkt_in_tvalid``, ``pkt_in_tlast``, ``pkt_out_tready``
+     - adapt_clk
+     - south
+     - 4.2
+     - 
+     - func, shift
+   * - ``pkt_in_tready``, ``pkt_out_tdata``, ``pkt_out_tvalid``, ``pkt_out_tlast``
+     - adapt_clk
+     - south
+     - 
+     - 4.2
+     - func, shift
+   * - ``coef_ready``
+     - adapt_clk
+     - north
+     - 3.1
+     - 
+     - func, shift
+   * - ``coef_data``, ``coef_valid``
+     - adapt_clk
+     - north
+     - 
+     - 3.1
+     - func, shift
+   * - ``scan_in``
+     - adapt_clk
+     - east
+     - 1.5
+     - 
+     - func
+   * - ``scan_out``
+     - adapt_clk
+     - east
+     - 
+     - 1.5
+     - func
+   * - ``scan_in``
+     - adapt_clk
+     - east
+     - 8.0
+     - 
+     - shift
+   * - ``scan_out``
+     - adapt_clk
+     - east
+     - 
+     - 8.0
+     - shift
+
+The scan ports carry no data in the functional mode and are given a fifth of the period there so that no path is left untimed. In the shift mode they get a fifth of the 40 ns period, and the other ports keep their functional budgets. ``scan_en`` and ``test_mode`` are constant in each mode (0 in ``func``, 1 in ``shift``) and have no budget. Each reset port is bounded by one adapter period, 7.692 ns, from the port to every register that it reaches, without clock latency and with no hold check.
+
+Resets
+------
+
+``adapt_rst_n`` and ``sample_rst_n`` are active low. They are asserted asynchronously and released through two-flop reset synchronizers of each clock. Each must be held low for at least 4 cycles of sample_clk (32.6 ns), alone or together with the other, and may be asserted with either clock stopped. The block must be reset after power-up. After the release, the first packet word is accepted in the third adapt_clk cycle, and capture ready rises about six cycles of the slower clock later. The interface specification, Resets, gives what each reset clears.
+
+Scan
+----
+
+Full scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by placement and balanced by length. They hold 14,710 scan cells, of which 1,225 are on sample_clk (R05 layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Cells each
+     - Clocks
+   * - 0
+     - 1,838
+     - the 1,225 sample_clk cells first, then adapt_clk cells after the lockup latch ``scan_lockup_0``
+   * - 1
+     - 1,838
+     - adapt_clk
+   * - 2 to 7
+     - 1,839
+     - adapt_clk
+
+The lockup latch (``sg13g2_dllrq_1``) is open while sample_clk is low and holds the last sample_clk cell's bit for the first adapt_clk cell. No chain ends on the first stage of a synchronizer.
+
+For shift, ``test_mode`` and ``scan_en`` are driven high and both clocks are driven in phase at up to 25 MHz. ``scan_en`` enables every clock gate and selects every scan cell's scan input. ``test_mode`` bypasses the reset synchronizers, so the reset ports reach the registers directly, forces the reset derived inside the block inactive, and holds every SRAM's enable low. In functional operation both are held low.
+
+Revision B
+----------
+
+Revision B is built from revision A's netlist after scan stitching, with the chains in the same order, and is proved equivalent to it with scan held off. Its standard-cell placement, clock trees, grid and routing are made again on the shorter outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Die height
+     - 2094.12 um
+     - 1968.47 um
+   * - North pins
+     - y = 2093.76
+     - y = 1968.11, the same x positions and order
+   * - West, east and south pins
+     - as listed above
+     - the same coordinates
+   * - Macros
+     - as placed
+     - the same placement
+   * - TopMetal1 straps
+     - full die height
+     - the same x positions, full die height of B
+   * - Utilization
+     - 57.7% (R05 layout)
+     - about 64% (planned)
+   * - Clocks, port budgets, resets, scan
+     - as above
+     - the same constraints
+
+The insertion delays, skew and SRAM lead above are revision A's. Revision B's tree is built again, so its figures are measured on its own layout.

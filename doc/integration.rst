@@ -3,7 +3,7 @@ Santorini-DPD integration notes
 
 Santorini-DPD is one flat block, ``santorini_dpd``, on IHP SG13G2. It has two clocks, adapt_clk at 130 MHz and sample_clk at 122.88 MHz, which are asynchronous in the functional mode, and twelve SRAMs. The block ships in two revisions built from one netlist. Revision A has the outline below. Revision B is the same block with a full-width strip taken off its north edge, where the predistorter of the next stepping grows. The ports and their behaviour are given in the interface specification (Santorini-DPD interface), and this page gives what the chip needs to place, supply, clock, constrain and test the block.
 
-Figures measured on a layout name the run that gave them, as listed in the run table. They are from revision A's routed layout of run R05 (R05 layout) and will be replaced by those of the signed-off layouts of both revisions.
+Figures measured on a layout name the run that gave them, as listed in the run table: R10 is revision A's final layout and R11 revision B's.
 
 Outline
 -------
@@ -22,21 +22,21 @@ Coordinates are in um from the south-west corner of the die, which is the same i
      - 2724.0 x 2094.12
      - (9.6, 7.56) to (2714.4, 2086.56)
      - 5.704 mm2
-     - 57.7% (R05 layout)
+     - 58.1% (R10)
    * - B
      - 2724.0 x 1968.47
-     - A's insets, rounded down to whole rows at the north
+     - (9.6, 7.56) to (2714.4, 1960.91)
      - 5.362 mm2
-     - about 64% (planned)
+     - 63.5% (R11)
 
-Revision B's die height is 94% of revision A's, rounded down to the 5 nm grid, so the strip is 125.65 um high. No macro or macro halo lies in it and no west or east pin enters it, so revision B keeps every macro where revision A has it. The highest macro is the upper lane bank (``g_lane[1].u_lane.u_bank.u_macro``), whose north edge is at y = 1966.49, 1.98 um below revision B's north edge. Its pins face south, so it has no halo on that side.
+Revision B's die height is 94% of revision A's, rounded down to the 5 nm grid, so the strip is 125.65 um high. No macro or macro halo lies in it and no west or east pin enters it, so revision B keeps every macro where revision A has it. The highest macro is the upper lane bank (``g_lane[1].u_lane.u_bank.u_macro``), whose north edge is at y = 1966.49, 1.98 um below revision B's north edge and 5.58 um above B's core, in the core inset. Its pins face south, so it has no halo on that side.
 
 The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply straps. TopMetal2 belongs to the chip, which can route across the block on that layer alone.
 
 Pins
 ----
 
-Signal pins are 0.2 um wide and reach 0.72 um into the die from its edge, so a pin's centre lies 0.36 um inside the edge. Pins on the west and east edges are on Metal3 at a pitch of 1.68 um, and pins on the south and north edges are on Metal2 at a pitch of 1.92 um. The table lists each edge's pins in order, from south to north on the west and east edges and from west to east on the south and north edges. A bus takes one pitch per bit with bit 0 first. Positions are pin centres along the edge (R05 layout).
+Signal pins are 0.2 um wide and reach 0.72 um into the die from its edge, so a pin's centre lies 0.36 um inside the edge. Pins on the west and east edges are on Metal3 at a pitch of 1.68 um, and pins on the south and north edges are on Metal2 at a pitch of 1.92 um. The table lists each edge's pins in order, from south to north on the west and east edges and from west to east on the south and north edges. A bus takes one pitch per bit with bit 0 first. Positions are pin centres along the edge, the same in both revisions (R10, R11).
 
 .. list-table::
    :header-rows: 1
@@ -140,68 +140,123 @@ The static IR drop of the sign-off run is computed with the supply entering at e
 Clocks
 ------
 
-Each clock enters at one port and is distributed by a buffered tree. adapt_clk ends in a root clock gate for each unit and lane, enabled by the packet controller, with gates inferred by synthesis below them. sample_clk has one root gate, which is opened only for a capture. A register or SRAM pin with no gate on its path is ungated. Between runs only the ungated part toggles. It is the clock trunk with 63 registers on adapt_clk (36 in the packet controller, 26 synchronizer and reset synchronizer stages, and the capture-ready flag) and 22 registers on sample_clk (synchronizer and reset synchronizer stages) in the R05 layout.
+Each clock enters at one port and is distributed by a buffered tree. adapt_clk ends in a root clock gate for each unit and lane, enabled by the packet controller, with gates inferred by synthesis below them. sample_clk has one root gate, which is opened only for a capture. A register or SRAM pin with no gate on its path is ungated. Between runs only the ungated part toggles. It is the clock trunk with 63 registers on adapt_clk (36 in the packet controller, 26 synchronizer and reset synchronizer stages, and the capture-ready flag) and 22 registers on sample_clk (synchronizer and reset synchronizer stages) in both final layouts (R10, R11).
 
-The insertion delay is the latency from the clock port to the clock pins. The table gives the late arrival of the rising edge with the constraints' 5% derate on extracted parasitics (R05 layout). Both modes were measured and give the same figures, since the constants of the shift mode do not change the clock network. Skew is the maximum less the minimum register latency. The flow's clock reports (``flow/clock_report.tcl`` and ``flow/clock_latency.tcl``) give these figures at each corner.
+The insertion delay is the latency from the clock port to the clock pins. The table gives the late arrival of the rising edge with the constraints' 5% derate on extracted parasitics, from the final layouts of revision A (run R10) and revision B (run R11). Both modes give the same figures, since the constants of the shift mode do not change the clock network. Skew is the maximum less the minimum register latency. The flow's clock reports (``flow/clock_report.tcl`` and ``flow/clock_latency.tcl``, written for every mode and corner under each revision's ``eco`` folder) give these figures and split the latency into trunk, root gates, branches and leaves.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Revision
+     - Clock
      - Corner
      - Registers
      - Register min, mean, max (ns)
      - Skew (ns)
      - SRAM clock pins (ns)
      - SRAM lead (ns)
-   * - adapt_clk
+   * - A
+     - adapt_clk
      - slow
      - 13,485
-     - 2.124, 2.242, 2.481
-     - 0.358
-     - 1.616 to 1.932
-     - 0.339 to 0.612
-   * - adapt_clk
+     - 1.999, 2.158, 2.391
+     - 0.392
+     - 1.524 to 1.769
+     - 0.431 to 0.648
+   * - A
+     - adapt_clk
      - typical
      - 13,485
-     - 1.351, 1.428, 1.596
-     - 0.244
-     - 1.037 to 1.269
-     - 0.176 to 0.383
-   * - adapt_clk
+     - 1.280, 1.368, 1.516
+     - 0.236
+     - 0.968 to 1.130
+     - 0.266 to 0.403
+   * - A
+     - adapt_clk
      - fast
      - 13,485
-     - 0.898, 0.953, 1.098
-     - 0.200
-     - 0.701 to 0.880
-     - 0.085 to 0.252
-   * - sample_clk
+     - 0.861, 0.915, 1.016
+     - 0.156
+     - 0.648 to 0.764
+     - 0.168 to 0.270
+   * - A
+     - sample_clk
      - slow
      - 1,225
-     - 2.464, 2.519, 2.603
-     - 0.139
+     - 2.033, 2.107, 2.149
+     - 0.117
      - 
      - 
-   * - sample_clk
+   * - A
+     - sample_clk
      - typical
      - 1,225
-     - 1.611, 1.644, 1.713
-     - 0.101
+     - 1.284, 1.333, 1.352
+     - 0.068
      - 
      - 
-   * - sample_clk
+   * - A
+     - sample_clk
      - fast
      - 1,225
-     - 1.120, 1.143, 1.201
-     - 0.081
+     - 0.860, 0.898, 0.913
+     - 0.053
+     - 
+     - 
+   * - B
+     - adapt_clk
+     - slow
+     - 13,485
+     - 2.002, 2.226, 2.492
+     - 0.490
+     - 1.476 to 1.904
+     - 0.363 to 0.858
+   * - B
+     - adapt_clk
+     - typical
+     - 13,485
+     - 1.292, 1.411, 1.553
+     - 0.261
+     - 0.939 to 1.221
+     - 0.207 to 0.538
+   * - B
+     - adapt_clk
+     - fast
+     - 13,485
+     - 0.871, 0.943, 1.012
+     - 0.141
+     - 0.633 to 0.831
+     - 0.111 to 0.350
+   * - B
+     - sample_clk
+     - slow
+     - 1,225
+     - 2.241, 2.275, 2.328
+     - 0.087
+     - 
+     - 
+   * - B
+     - sample_clk
+     - typical
+     - 1,225
+     - 1.420, 1.438, 1.468
+     - 0.047
+     - 
+     - 
+   * - B
+     - sample_clk
+     - fast
+     - 1,225
+     - 0.955, 0.971, 0.988
+     - 0.033
      - 
      - 
 
-Every SRAM is clocked by adapt_clk from a tap of its own ahead of the registers at its pins. The lead is the mean latency of those registers less the latency at the SRAM's clock pin. It is planned at about 0.5 ns at the slow corner and is between 0.548 and 0.612 ns there for eleven of the twelve SRAMs. The feedback bank ``u_capture.u_fb_bank_1`` has the least lead at every corner (0.339 ns slow, 0.176 ns typical, 0.085 ns fast). The lane banks' two clock pins, ``A_CLK`` and ``B_CLK``, share one tap.
+Every SRAM is clocked by adapt_clk from a tap of its own ahead of the registers at its pins. The lead is the mean latency of those registers less the latency at the SRAM's clock pin. It is planned at about 0.5 ns at the slow corner and lies between 0.431 and 0.648 ns there in revision A and between 0.363 and 0.858 ns in revision B. The lane banks' two clock pins, ``A_CLK`` and ``B_CLK``, share one tap.
 
-At the slow corner the adapter's mean register latency of 2.242 ns is spent as 0.872 ns in the trunk up to the first gate, 0.233 ns in the root gates, 0.829 ns in the branches below them, 0.135 ns in inferred gates and 0.172 ns in the last buffer and its wires (R05 layout). Wire delay is 8% of it. The latency comes from the eleven or twelve cell levels between the port and the registers, about 0.2 ns each.
+At the slow corner the adapter's mean register latency of 2.158 ns is spent as 0.438 ns in the trunk up to the first gate, 0.213 ns in the root gates, 1.203 ns in the branches below them, 0.133 ns in inferred gates and 0.171 ns in the last buffer and its wires (R10). Wire delay is 6% of it. The root gates stand at the ``adapt_clk`` pin, so that the trunk that toggles between runs is short, and the branches below them cross the die.
 
-The chip's clock tree must count each clock port as a sink whose insertion delay is the block's mean register latency, because the port budgets below count from that time. In the shift mode both clock ports must be driven in phase. The block is timed with no skew between the two ports and a hold uncertainty of 0.05 ns, and its sample tree reaches its registers 0.277 ns later on average than the adapter tree at the slow corner (R05 layout).
+The chip's clock tree must count each clock port as a sink whose insertion delay is the block's mean register latency, because the port budgets below count from that time. In the shift mode both clock ports must be driven in phase. The block is timed with no skew between the two ports and a hold uncertainty of 0.05 ns, and at the slow corner its sample tree reaches its registers 0.051 ns earlier on average than the adapter tree in revision A (R10) and 0.049 ns later in revision B (R11).
 
 Port budgets
 ------------
@@ -282,7 +337,7 @@ Resets
 Scan
 ----
 
-Full scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by placement and balanced by length. They hold 14,710 scan cells, of which 1,225 are on sample_clk (R05 layout).
+Full scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by placement and balanced by length. They hold 14,710 scan cells, of which 1,225 are on sample_clk, and revision B keeps revision A's chains cell for cell.
 
 .. list-table::
    :header-rows: 1
@@ -331,10 +386,10 @@ Revision B is built from revision A's netlist after scan stitching, with the cha
      - full die height
      - the same x positions, full die height of B
    * - Utilization
-     - 57.7% (R05 layout)
-     - about 64% (planned)
+     - 58.1% (R10)
+     - 63.5% (R11)
    * - Clocks, port budgets, resets, scan
      - as above
      - the same constraints
 
-The insertion delays, skew and SRAM lead above are revision A's. Revision B's tree is built again, so its figures are measured on its own layout.
+Revision B's clock tree is built again on its own placement, so its insertion delays differ slightly from revision A's, as the clock table gives.

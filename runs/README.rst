@@ -69,3 +69,39 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 131,661
      - 57.7%
+   * - R06 gaps behind banks blocked, post-route ECO (A)
+     - post-route ECO
+     - +0.147
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 
+     - 
+   * - R08 clock tree trial: gates held, no buf_2 (A)
+     - post-route ECO
+     - +0.192
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0
+     - 
+     - 
+   * - R09 clock tree trial: gates held, sample tree shorter (A)
+     - post-route ECO
+     - +0.113
+     - 0
+     - +0.038 (fast)
+     - 0
+     - 0
+     - 
+     - 
+   * - R10 root gates held at the pin (A)
+     - post-route ECO
+     - +0.139
+     - 0
+     - +0.036 (fast)
+     - 0
+     - 0
+     - 152,470
+     - 58.1%

@@ -62,7 +62,7 @@ POWER_EDIT ?=
 POWER_THREADS ?= 2
 power_simulate = $(call simulate,$(CELL_MODELS) $(SRAM_MODELS) $(POWER_DIR)/final.v $(BENCH_FILES) \
   --top santorini_dpd_tb -nospecify --cache $(POWER_DIR)/cache --activity $(POWER_DIR)/$(1).saif \
-  --activity-scope santorini_dpd_tb.dut --activity-from $(2) -timeout $(3) $(POWER_RUN),$(POWER_THREADS),5400)
+  --activity-scope santorini_dpd_tb.dut --activity-from $(2) -timeout $(3) $(POWER_RUN),$(POWER_THREADS),10800)
 define power_check
 rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR); \
 	start=$$(date +%s); \

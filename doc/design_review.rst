@@ -105,7 +105,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - DR-19
      - The throughput limit of 150 cycles holds for four lanes only.
      - low
-     - The limit is 600/``LANES`` and is locked again if ``LANES`` changes.
+     - The limit is 600/``LANES`` and is locked again if ``LANES`` changes; it is locked at 300 cycles for two lanes.
      - as DR-1
    * - SR-1
      - Training minimizes d - w^H u, so the trained filter applies conj(w). Sending w to a predistorter that computes the sum of coefficient times term turns d = j y into an output of -j y.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. Figures are at the slow corner unless stated.
+Each run that decided something has a record here. Figures are at the slow corner unless stated. Runs that end at a flow stage give the flow's own extracted timing of their last database, and sign-off runs give the sign-off command's figures.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,12 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 152,470
      - 58.1%
+   * - R11 revision B on the shorter outline (B)
+     - post-route ECO
+     - +0.211
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0
+     - 153,637
+     - 63.5%

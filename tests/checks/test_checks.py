@@ -188,3 +188,24 @@ def test_slack_check_fails_on_missing_figures(tmp_path):
     result = check_views("slack", VIEWS / "slack_func_slow.project", tmp_path / "slack_func_slow.handoff")
     assert result.returncode == 1
     assert "was not written" in result.stdout
+
+
+FLOORPLAN_BAD = ROOT / "tests" / "cases" / "floorplan_bad" / "placed.def"
+
+
+def check_floorplan(*arguments):
+    return subprocess.run(["python3", "flow/check_floorplan.py", *arguments, FLOORPLAN_BAD], cwd=ROOT,
+                          capture_output=True, text=True, timeout=60)
+
+
+def test_check_floorplan_fails_on_bad_floorplan():
+    result = check_floorplan()
+    assert result.returncode != 0
+    assert "floorplan check: FAIL" in result.stdout
+    assert "0 scan chains, not 8" in result.stdout
+
+
+def test_check_floorplan_fails_on_die_top_inside_the_strip():
+    result = check_floorplan("--plan-die", "0", "0", "1300.32", "1060.44")
+    assert result.returncode != 0
+    assert "the die top at 1000.440 lies inside the north strip from 996.814" in result.stdout

@@ -114,3 +114,21 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 153,637
      - 63.5%
+   * - R12 whole sign-off of revision A
+     - sign-off, all checks: SIGNOFF PASS
+     - +0.400
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 152,470
+     - 58.1%
+   * - R13 whole sign-off of revision B
+     - sign-off, all checks: rtl fails
+     - +0.539
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0
+     - 153,637
+     - 63.5%

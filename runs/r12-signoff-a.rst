@@ -62,7 +62,7 @@ The project's own checks ran on the same layout (R10), beside the sign-off run. 
    idle         21000     2.626      0.004     2.630      99.2%
    idle-power: idle standard-cell power is 3.3% of the adaptation run's standard-cell power (2.7% of its total), limit 15%
    idle-power: PASS
-   eqcheck: build/flow/eco/eco.v is equal to the RTL   (100 s)
+   make equivalence: build/flow/eco/eco.v is equal to the RTL (100 s)
    floorplan check: PASS   (utilization 58.1%)
    ir-sources: the committed feed points equal those written from the final DEF
 

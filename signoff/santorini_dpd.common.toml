@@ -104,7 +104,7 @@ to = ["u_sample_reset_seen.stage_first"]
 reason = "the sample reset reaches the adapter side only through this synchronizer, whose output clears the capture logic there synchronously"
 
 # the extra rules of the IHP deck run on one core for over an hour at this size; the main rules run on every
-# sign-off, and the extra rules are left to the release run, as the deck does for a release over 10,000 cells
+# sign-off, and the extra rules are left out, as the sign-off command itself does at a release of over 10,000 cells
 [decks]
 extra_rules = false
 

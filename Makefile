@@ -327,7 +327,7 @@ include tools/checks.mk
 include tools/equivalence.mk
 
 .PHONY: check_floorplan check_floorplan_b check_revisions_floorplan ir-sources ir-sources-b
-.PHONY: test bench signoff signoff-a signoff-b signoff-checks signoff-checks-b
+.PHONY: test bench signoff signoff-runs signoff-a signoff-b signoff-checks signoff-checks-b
 
 test:
 	python3 -m pytest -q tests/model tests/checks
@@ -335,13 +335,20 @@ test:
 bench:
 	signoff run signoff/santorini_dpd.toml --only lock,design,bench --out build/signoff/bench
 
-# SIGNOFF_ARGS can add --record or --release
+# SIGNOFF_ARGS can add --record or --release; SIGNOFF_CORES sets the command's cores
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 10
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 signoff-checks: check_floorplan ir-sources scan-shift reset-x idle-power
 signoff-checks-b: check_floorplan_b ir-sources-b scan-shift-b idle-power-b
 
-signoff: signoff-a signoff-b
+# both revisions: the project's checks run beside the sign-off command, which judges one revision at a time,
+# and the target fails if either revision or any check fails
+signoff: signoff-checks signoff-checks-b signoff-runs
+signoff-runs: views views_b
+	@status=0; $(call signoff_run,santorini_dpd) || status=1; \
+	$(call signoff_run,santorini_dpd_b) || status=1; exit $$status
 signoff-a: views signoff-checks
-	signoff run signoff/santorini_dpd.toml $(SIGNOFF_ARGS)
+	$(call signoff_run,santorini_dpd)
 signoff-b: views_b signoff-checks-b
-	signoff run signoff/santorini_dpd_b.toml $(SIGNOFF_ARGS)
+	$(call signoff_run,santorini_dpd_b)

@@ -48,7 +48,7 @@ The whole sign-off command ran on revision A's final layout of R10 (commit 9269b
 
 The four survivors of the draw over all modules are two root clock gate enables held open (``u_cg_basis`` and the lanes' gate during reset), which change no port and are caught instead by the idle-power check's failing case, the unused span entry of the column hold, and a training start while training, which the specification shows unreachable (Schedule, Column readiness at two lanes, and Training start). The five survivors of the control draw (``u_capture.finish_wait``'s capture arm, the reset of ``u_basis.y_request``, the first stage of the sample reset synchronizer, and two conditions of the alignment search in ``u_capture.u_align``) were not given new tests in this run; they are listed as open weaknesses of the testbench.
 
-The kit's extra DRC rules were not run, because the configuration leaves them to a release run, and the DRC and LVS checks treat the SRAMs as black boxes.
+The kit's extra DRC rules were not run: the configuration leaves them out, as the sign-off command itself does at a release of over 10,000 cells. The DRC and LVS checks treat the SRAMs as black boxes.
 
 The project's own checks ran on the same layout (R10), beside the sign-off run. The first idle-power run was stopped by its 90-minute time-out on each workload run while the sign-off run shared the machine, and failed as it must; the time-out is now three hours, and the second run took 6,023 s.
 

@@ -132,3 +132,12 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 153,637
      - 63.5%
+   * - R14 release run of revision B
+     - sign-off --release: rtl fails (command's fault)
+     - +0.539
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0
+     - 153,637
+     - 63.5%

@@ -44,6 +44,6 @@ The whole sign-off command ran on revision B's final layout of R11 with ``--reco
      - pass
      - fail, 7,265 registers unpaired
 
-The rtl failure is not understood. Revision B's final netlist keeps revision A's register instance names and output net names (``g_lane[0].u_lane.address[1][0]$_DFF_PP0_`` drives ``g_lane[0].u_lane.address[1][0]`` in both), and revision A passes the same check. ``make equivalence-b`` proves revision B's netlist equal to the RTL with scan held off (exit 0, 88 s), and the command's own equiv check, against revision A's frozen synthesized netlist, passes. One difference between the revisions is the order of the instances, since revision B's netlist was written out after scan stitching and read back. A rerun of the rtl check alone at three times the patience gave the same 7,265 unpaired registers, so a time budget is not the cause. The item stands in ``signoff/pending``.
+The rtl failure is not understood. Revision B's final netlist keeps revision A's register instance names and output net names (``g_lane[0].u_lane.address[1][0]$_DFF_PP0_`` drives ``g_lane[0].u_lane.address[1][0]`` in both), and revision A passes the same check. ``make equivalence-b`` proves revision B's netlist equal to the RTL with scan held off (exit 0, 88 s), and the command's own equiv check, against revision A's frozen synthesized netlist, passes. One difference between the revisions is the order of the instances, since revision B's netlist was written out after scan stitching and read back. A rerun of the rtl check alone at three times the patience gave the same 7,265 unpaired registers. That rerun shared the machine with the end of this run and with other work, and patience does not lengthen the search that pairs these registers, so it did not rule out a time budget. R14 gives the diagnosis. The item stands in ``signoff/pending``.
 
 The project's checks on the R11 layout: scan shift PASS (eight chains of revision A's order), idle power 3.3% (2.63 mW against 78.7 mW, 6,042 s), ``make check_floorplan_b`` PASS at 63.5% with the kept pins and macros equal to revision A's, ``make ir-sources-b`` equal, and ``make equivalence-b`` exit 0.

@@ -1,7 +1,7 @@
 R14 release run of revision B
 =============================
 
-The sign-off command ran whole with ``--release`` on revision B's final layout of R11, from commit e04bdf7, in 100 minutes. The machine carried the run alone for its first 35 minutes. After that, the rebuild of both revisions from a clean checkout and the project's checks ran beside it. The run passed 31 checks and failed one, rtl, which failed as in R13, so the verdict is SIGNOFF FAIL. ``runs/r14/report-excerpt.txt`` holds the lines as printed.
+The sign-off command ran whole with ``--release`` on revision B's final layout of R11, from commit e04bdf7, in 100 minutes. The machine carried the run alone for its first 35 minutes, and then the rebuild of both revisions from a clean checkout and the project's checks ran beside it. The run passed 31 checks and failed one, rtl, which failed as in R13, so the verdict is SIGNOFF FAIL. ``runs/r14/report-excerpt.txt`` holds the lines as printed.
 
 .. code-block:: text
 
@@ -18,8 +18,10 @@ The figures equal R13's: setup +0.539 ns, hold +0.079 ns, IR drop 0.133% (VDD) a
 Diagnosis of the rtl failure
 ----------------------------
 
-The unpaired registers are exactly those whose names the netlist writes in two dimensions (``g_lane[0].u_lane.address[1][0]``) while the check's RTL reader flattens them (``address[8]``). No name pairs them, so the check pairs them by a search over simulated states. The search has a fixed budget of 30 minutes of wall-clock time, which ``patience`` does not lengthen. When the budget runs out, the search drops every guess, and the registers are then reported as unpaired differences, not as a time-out. Every check of a run works in threads of one process, so the search shares the interpreter with the others.
+The unpaired registers are exactly those whose names the netlist writes in two dimensions (``g_lane[0].u_lane.address[1][0]``) while the check's RTL reader flattens them (``address[8]``). No name pairs them, so the check pairs them by a search over simulated states, which in revision A pairs all of them (R12). In revision B it pairs none.
 
-In this run the RTL was read at 09:46 and the proof that follows the search started at 10:16, 30 minutes later. The frozen check, which only revision B has, ran in the same process from 09:40 to 10:11, so it covered the whole of the search. In R13 it took 1,853 s at the same point of the run. Revision A has the same registers and names, no frozen check, and passed in R12. Revision B's final netlist is proved equal to the RTL by ``make equivalence-b`` (scan held off), and the command's equiv check against revision A's frozen netlist passed in this run and in R13. The row in ``signoff/pending`` is therefore marked as a fault of the command.
+The first guess was a time budget. The search has a fixed budget of 30 minutes of wall-clock time that ``patience`` does not lengthen, every check of a run works in threads of one process, and in this run the search ended 30 minutes after the RTL was read, while the frozen check (revision B's alone, 1,900 s) ran in the same process. A run of the rtl check alone (``--only rtl``, out folder ``b-rtl-alone``), with nothing else on the machine during its search, ruled that out. It failed in 2,146 s with the same 7,265 registers unpaired on each side, and its search ended within 23 minutes.
+
+Revision B's final netlist keeps revision A's register instance names and output net names, and only sizes, buffers and the order of the instances differ (the frozen check's logic item passes). The command's equiv check proves it equal to revision A's synthesized netlist, in this run and in R13. In R12 the same command proves revision A's final netlist equal to that synthesized netlist (equiv) and to the RTL (rtl). ``make equivalence-b`` proves revision B's final netlist equal to the RTL with scan held off. The rtl failure therefore contradicts the command's own proofs, and the row in ``signoff/pending`` is marked as a fault of the command. Its cause inside the check is not found.
 
 Not done: the synthesized register names cannot change without a new netlist for revision A, whose layout is signed off and frozen for revision B.

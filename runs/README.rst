@@ -141,3 +141,12 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 153,637
      - 63.5%
+   * - R15 clean rebuild, release run of revision A
+     - sign-off --release: rtl fails (command's fault)
+     - +0.400
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 152,470
+     - 58.1%

@@ -71,7 +71,7 @@
       "+test=backpressure +case=clip +seed=3",
       "+test=model +case=continued +between=sample +coef_ready=70 +out_ready=60 +in_gap=20 +seed=4",
       "+test=model +case=saturation,lane_overflow,lane_clamp +coef_ready=50 +stream_tail=300 +seed=5",
-      "+test=model +case=exponent +out_ready=50 +in_gap=30 +seed=6",
+      "+test=model +case=exponent,last_lag +out_ready=50 +in_gap=30 +seed=6",
       "+test=config +seed=7",
       "+test=reset_adapter +case=short +seed=8",
       "+test=reset_sample +case=short +seed=9",

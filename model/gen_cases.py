@@ -18,6 +18,7 @@ from dpd_model import (  # noqa: E402
     TERMS,
     DpdModel,
     pack_sample,
+    training_config,
 )
 from gen_schedule import assign_rows  # noqa: E402
 
@@ -385,6 +386,26 @@ def case_lane_clamp():
     return runs
 
 
+def case_last_lag():
+    """A searched delay whose peak lies on the last lag of the search, then on the first.
+
+    Run 0 searches lags 37 to 100 for a feedback 100 samples late, so the delay
+    is decided in the ranking of the 64th lag. Run 1 continues with the search
+    starting at the delay itself.
+    """
+    delay = 100
+    tx0, fb0 = capture(1101, delay)
+    tx1, fb1 = capture(1102, delay)
+    regs0 = registers(DELAY_CFG=delay - 63, CORR_LEN=64, UPDATE_COUNT=12)
+    regs1 = registers(DELAY_CFG=delay, CORR_LEN=64, UPDATE_COUNT=6, CTRL=CONTINUED)
+    runs = [dict(tx=tx0, fb=fb0, regs=regs0), dict(tx=tx1, fb=fb1, regs=regs1)]
+    for run in runs:
+        metrics, found, _, _, _ = DpdModel.align(run["tx"], run["fb"], training_config(run["regs"]))
+        if found != delay or sorted(metrics)[-1] == sorted(metrics)[-2]:
+            raise RuntimeError(f"last_lag: the search found lag {found}, a single peak at {delay} expected")
+    return runs
+
+
 # files
 
 def write_hex(path, words, digits=8):
@@ -455,6 +476,7 @@ CASES = (
     ("nofactor", case_nofactor, "continued starts before any fresh start, then a fresh run of no updates"),
     ("lane_overflow", case_lane_overflow, "a fresh factor at the top exponent on silent feedback, whose first mantissas to saturate, in the last update, all lie in rows of lane 1 (run 0) or of lane 0 (run 1), which then raises the overflow flag alone"),
     ("lane_clamp", case_lane_clamp, "a single half-scale feedback sample whose projection terms clamp only in rows of lane 1 (run 0) or of lane 0 (run 1), with L at 2^-12 to keep a(j) and the running sum from saturating, so that the clamp flag of that lane alone discards updates"),
+    ("last_lag", case_last_lag, "a searched delay found on the last of the 64 lags (run 0), then on the first (run 1)"),
 )
 
 

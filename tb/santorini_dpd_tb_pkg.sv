@@ -272,7 +272,9 @@ package santorini_dpd_tb_pkg;
     int streamed;
     int stream_hold;
     int stream_tail;
+    real stream_phase;
     bit sample_reset_in_run;
+    realtime last_adapt_edge;
 
     // background requests
     bit traffic_on;
@@ -353,6 +355,7 @@ package santorini_dpd_tb_pkg;
     // one call for each rising edge of adapt_clk
     function void adapt_edge();
       adapt_cycles++;
+      last_adapt_edge = $realtime;
       watch_packet_out();
       watch_coefficients();
     endfunction
@@ -986,18 +989,51 @@ package santorini_dpd_tb_pkg;
       return feedback ? int'(gap_mem[index][31:16]) : int'(gap_mem[index][15:0]);
     endfunction
 
+    // sample_clk edges from the one before the first sample to the one that takes the last
+    function int stream_edges();
+      int tx_total;
+      int fb_total;
+      tx_total = SAMPLES;
+      fb_total = SAMPLES;
+      for (int i = 0; i < SAMPLES; i++) begin
+        tx_total += gap_before(i, 1'b0);
+        fb_total += gap_before(i, 1'b1);
+      end
+      return tx_total > fb_total ? tx_total : fb_total;
+    endfunction
+
+    // time from the edge that takes the last sample to the next adapt_clk edge, if the stream began now
+    function real end_lead(int length);
+      real after;
+      after = $realtime - 0.001 + real'(length) * sample_period - last_adapt_edge;
+      return adapt_period - (after - adapt_period * $floor(after / adapt_period));
+    endfunction
+
     // each stream keeps its own gaps, so the two may drift apart
     task stream_samples();
       int tx_index;
       int fb_index;
       int tx_wait;
       int fb_wait;
+      int length;
+      real lead;
       stream_busy = 1'b1;
       streamed = 0;
       sample_step();
       for (int c = 0; c < stream_hold && !stream_stop; c++) begin
         drive_idle_samples();
         sample_step();
+      end
+
+      // each idle cycle moves the end by the difference of the two periods, 0.446 ns
+      if (stream_phase >= 0.0) begin
+        length = stream_edges();
+        lead = end_lead(length);
+        for (int c = 0; c < 40 && !stream_stop && !(lead >= stream_phase && lead < stream_phase + 0.45); c++) begin
+          drive_idle_samples();
+          sample_step();
+          lead = end_lead(length);
+        end
       end
       tx_index = 0;
       fb_index = 0;
@@ -2102,48 +2138,113 @@ package santorini_dpd_tb_pkg;
       end
     endtask
 
-    task status_crossing_sweep(int first, int last);
+    // the last sample is taken 4.8 to 5.25 ns ahead of an adapt_clk edge, and the reset comes mid-cycle,
+    // so that every capture meets the same order of edges at its end
+    task capture_end_reset(int offset, string label, output bit aborted);
       logic [7:0] status;
-      event_record happening;
-      int aborted;
-      int completed;
+      aborted = 1'b0;
+      start_case(label, status);
+      if (status != ST_OK) begin
+        return;
+      end
+      stream_phase = 4.8;
+      begin_stream();
+      wait (!stream_busy);
+      stream_phase = -1.0;
+      @(posedge vif.adapt_clk);
+      cycles(offset);
+      #(adapt_period / 2.0);
+      apply_reset(1'b0, 1'b1, reset_length, $sformatf("sample reset %0d adapt_clk cycles after the last sample", offset), 1'b0);
+      cycles(1);
+      while (events.size() == 0 && expected_beats.size() == case_beats) begin
+        cycles(1);
+      end
+      aborted = events.size() != 0 && events[0].code == EV_RUN_ABORTED;
+      if (aborted) begin
+        abort_expected(label);
+      end else begin
+        finish_case(label, 1'b1);
+      end
+    endtask
+
+    // from the latest offset down, so that every capture of the sweep follows one that completed
+    task status_crossing_sweep(int first, int last, output int boundary);
+      bit aborted;
+      int aborts;
+      int completions;
       bit order_broken;
       string outcomes;
-      aborted = 0;
-      completed = 0;
+      aborts = 0;
+      completions = 0;
       order_broken = 1'b0;
       outcomes = "";
-      for (int offset = first; offset <= last; offset++) begin
-        start_case($sformatf("capture end with a sample reset at offset %0d", offset), status);
-        if (status != ST_OK) begin
-          return;
-        end
-        begin_stream();
-        wait (!stream_busy);
-        #(real'(offset) * adapt_period + 0.37);
-        apply_reset(1'b0, 1'b1, reset_length, $sformatf("sample reset %0d adapt_clk cycles after the last sample", offset), 1'b0);
-        cycles(1);
-        while (events.size() == 0 && expected_beats.size() == case_beats) begin
-          cycles(1);
-        end
-        if (events.size() != 0 && events[0].code == EV_RUN_ABORTED) begin
-          aborted++;
-          if (completed != 0) begin
+      boundary = -1;
+      for (int offset = last; offset >= first; offset--) begin
+        capture_end_reset(offset, $sformatf("sample reset at cycle offset %0d after the capture", offset), aborted);
+        if (aborted) begin
+          aborts++;
+          outcomes = {"A", outcomes};
+        end else begin
+          completions++;
+          if (aborts != 0) begin
             order_broken = 1'b1;
           end
-          abort_expected($sformatf("sample reset at cycle offset %0d", offset));
-          outcomes = {outcomes, "A"};
-        end else begin
-          completed++;
-          finish_case($sformatf("sample reset at cycle offset %0d after the capture", offset), 1'b1);
-          outcomes = {outcomes, "C"};
+          boundary = offset;
+          outcomes = {"C", outcomes};
         end
       end
       $display("NOTE capture end sweep, cycle offsets %0d to %0d: %s (A aborted, C completed and equal to the model)", first, last, outcomes);
-      if (order_broken || aborted == 0 || completed == 0) begin
-        fail($sformatf("capture end sweep: %0d aborted, %0d completed%s; both outcomes, aborts first, expected", aborted, completed, order_broken ? ", an abort after a completed run" : ""));
+      if (order_broken || aborts == 0 || completions == 0) begin
+        fail($sformatf("capture end sweep: %0d aborted, %0d completed%s; both outcomes, aborts first, expected", aborts, completions, order_broken ? ", an abort after a completed run" : ""));
       end else begin
-        pass($sformatf("sample reset swept over the capture status crossing: %0d aborted, %0d completed", aborted, completed));
+        pass($sformatf("sample reset swept over the capture status crossing: %0d aborted, %0d completed", aborts, completions));
+      end
+    endtask
+
+    // the first capture after an adapter reset must end as the captures of the sweep did
+    task first_capture_end(int offset, bit expect_abort);
+      bit aborted;
+      string label;
+      label = $sformatf("first capture after an adapter reset, sample reset at cycle offset %0d", offset);
+      apply_reset(1'b1, 1'b0, reset_length, "adapter reset before a capture end race", 1'b0);
+      access_after_adapter_reset("the adapter reset before a capture end race");
+      configure_case();
+      capture_end_reset(offset, label, aborted);
+      if (aborted && !expect_abort) begin
+        fail($sformatf("%s: aborted, where the sweep completed; the outcome must not depend on earlier captures", label));
+      end else if (!aborted && expect_abort) begin
+        fail($sformatf("%s: completed, where the sweep aborted; the outcome must not depend on earlier captures", label));
+      end else begin
+        pass($sformatf("%s: ended as in the sweep", label));
+      end
+    endtask
+
+    // exactly count rising edges of sample_clk, which is low before and after
+    task sample_edges(int count);
+      vif.sample_clock_on = 1'b1;
+      repeat (count) @(posedge vif.sample_clk);
+      vif.sample_clock_on = 1'b0;
+      wait (vif.sample_clk === 1'b0);
+    endtask
+
+    // the sample side leaves reset on the second sample_clk edge after the release, so it can report idle
+    // on the third at the earliest
+    task ready_by_single_edges(string label);
+      logic [31:0] value;
+      int edges;
+      edges = 0;
+      do begin
+        sample_edges(1);
+        edges++;
+        cycles(40);
+        read_status($sformatf("%s: STATUS after %0d sample_clk edges", label, edges), value);
+      end while (value[S_CAPTURE_READY] !== 1'b1 && edges < 8);
+      if (value[S_CAPTURE_READY] !== 1'b1) begin
+        fail($sformatf("%s: capture ready still low after %0d single sample_clk edges", label, edges));
+      end else if (edges <= 2) begin
+        fail($sformatf("%s: capture ready rose after %0d sample_clk edges, while the sample side is held in reset for two", label, edges));
+      end else begin
+        pass($sformatf("%s: capture ready rose after %0d single sample_clk edges, none within the two of the reset synchronizer", label, edges));
       end
     endtask
 
@@ -2215,6 +2316,7 @@ package santorini_dpd_tb_pkg;
       read_status("STATUS while sample_clk is stopped", value);
       check(value[S_CAPTURE_READY] === 1'b0, $sformatf("STATUS 0x%03h: capture ready set while the sample side has had no clock since the reset", value));
       write_register(A_CTRL, 32'h1, ST_NOT_READY, "start while sample_clk is still stopped");
+      ready_by_single_edges("adapter reset with sample_clk stopped");
       vif.sample_clock_on = 1'b1;
       waited = 0;
       do begin
@@ -2307,6 +2409,18 @@ package santorini_dpd_tb_pkg;
       read_status("STATUS after a sample reset while idle", value);
       check(value[S_ABORTED] === 1'b0 && value[S_FACTOR_VALID] === 1'b1, $sformatf("STATUS 0x%03h after a sample reset while idle", value));
 
+      // sample_clk stopped
+      cycles(20);
+      vif.sample_clock_on = 1'b0;
+      #50.0;
+      apply_reset(1'b0, 1'b1, reset_length, "sample reset with sample_clk stopped", 1'b0);
+      start_after_sample_reset("a sample reset with sample_clk stopped", 32'h1, ST_NOT_READY);
+      cycles(100);
+      read_status("STATUS while sample_clk is stopped", value);
+      check(value[S_CAPTURE_READY] === 1'b0, $sformatf("STATUS 0x%03h: capture ready set while the sample side has had no clock since the reset", value));
+      ready_by_single_edges("sample reset with sample_clk stopped");
+      vif.sample_clock_on = 1'b1;
+
       start_handshake_sweep(first, last);
       run_case("fresh run after the start handshake sweep");
       drain("sample resets");
@@ -2317,6 +2431,7 @@ package santorini_dpd_tb_pkg;
       logic [7:0] status;
       int first;
       int last;
+      int boundary;
       if (!$value$plusargs("sweep_first=%d", first) || first < 0) begin
         first = 0;
       end
@@ -2331,7 +2446,11 @@ package santorini_dpd_tb_pkg;
       end
       continued_refused("after power-up");
       configure_case();
-      status_crossing_sweep(first, last);
+      status_crossing_sweep(first, last, boundary);
+      if (boundary > first) begin
+        first_capture_end(boundary - 1, 1'b1);
+        first_capture_end(boundary, 1'b0);
+      end
 
       // both resets mid-capture
       start_case("run cut by both resets in the capture", status);
@@ -2415,6 +2534,7 @@ package santorini_dpd_tb_pkg;
       coef_ready_percent = $value$plusargs("coef_ready=%d", value) ? value : 100;
       stream_hold = $value$plusargs("stream_hold=%d", value) ? value : 32;
       stream_tail = $value$plusargs("stream_tail=%d", value) ? value : 0;
+      stream_phase = -1.0;
       refusal_error_opcode = $test$plusargs("refusal_error_opcode");
 
       vif.armed = 1'b0;
@@ -2422,6 +2542,7 @@ package santorini_dpd_tb_pkg;
       checks_passed = 0;
       checks_failed = 0;
       adapt_cycles = 0;
+      last_adapt_edge = 0;
       vif.adapt_clock_on = 1'b0;
       vif.sample_clock_on = 1'b0;
       vif.adapt_rst_n = 1'b1;

@@ -405,3 +405,13 @@ def test_lane_clamp_case_discards_on_one_lane(lane, discarded):
     lost, _ = gen_cases.lane_trace(tx, fb, config, lost_lane=lane)
     assert lost.discards == 0
     assert gen_cases.expect_words(lost) != gen_cases.expect_words(result)
+
+
+# alignment at the ends of the search
+
+@pytest.mark.parametrize("run, index", [(0, 63), (1, 0)])
+def test_last_lag_case_peaks_at_an_end_of_the_search(run, index):
+    tx, fb, config = case_inputs(case_runs("last_lag")[run])
+    metrics, delay, _, _, _ = DpdModel.align(tx, fb, gen_cases.training_config(config))
+    assert delay == (config["DELAY_CFG"] & 0x3FF) + index
+    assert metrics[index] > max(metric for lag, metric in enumerate(metrics) if lag != index)

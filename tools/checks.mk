@@ -22,7 +22,7 @@ $(C)/cells/sg13g2_stdcell.v: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/
 # the SRAM models' timing checks fire on every zero-delay edge of a netlist, so netlists run with -nospecify
 SCAN_DESIGN ?= $(B)/eco/eco.odb
 SCAN_DIR ?= $(C)/scan
-scan-shift: $(C)/cells/sg13g2_stdcell.v
+scan-shift: $(C)/cells/sg13g2_stdcell.v $(SCAN_DESIGN:.odb=.def)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	@start=$$(date +%s); \
 	DESIGN=$(SCAN_DESIGN) CELL_LIBS="$(TYP_LIBS)" REPORT=$(SCAN_DIR)/chains.rpt ORDER=$(SCAN_DIR)/order.txt \
@@ -83,18 +83,19 @@ rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR); \
 	$(PYTHON) checks/idle_power.py judge $(POWER_DIR)
 endef
 
-idle-power: $(C)/cells/sg13g2_stdcell.v
+idle-power: $(C)/cells/sg13g2_stdcell.v $(POWER_DESIGN:.odb=.def)
 	@$(power_check)
 
 # the same check with the root clock gates held open in the simulated netlist, which must fail
 idle-power-bad: POWER_DIR := $(C)/power_bad
 idle-power-bad: POWER_EDIT := tests/cases/checks/idle_power_open_gates/open_gates.tcl
-idle-power-bad: $(C)/cells/sg13g2_stdcell.v
+idle-power-bad: $(C)/cells/sg13g2_stdcell.v $(POWER_DESIGN:.odb=.def)
 	@if { $(power_check); }; then echo "idle-power-bad: the check passed with the root gates open"; exit 1; \
 	else echo "idle-power-bad: the check failed as it must"; fi
 
-# revision B: the same checks on its own layout, in folders of their own
-scan-shift-b:
+# revision B: the same checks on its own layout, in folders of their own; the layout is built here, so that the
+# inner make finds it made
+scan-shift-b: $(BB)/eco/eco.def
 	@$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(BB)/eco/eco.odb SCAN_DIR=$(C)/scan_b
-idle-power-b:
+idle-power-b: $(BB)/eco/eco.def
 	@$(MAKE) --no-print-directory idle-power POWER_DESIGN=$(BB)/eco/eco.odb POWER_DIR=$(C)/power_b

@@ -24,10 +24,12 @@ EQ_COMMA := ,
 .PHONY: equivalence equivalence-b equivalence-bad equivalence-reference
 
 # reference
+# the reference names the bits of unpacked arrays over the whole array (--names flat), as synthesis does, so that
+# the registers of both sides pair by name
 equivalence-reference:
 	@test -n "$(RTL_FILES)" || { echo "eqcheck: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@mkdir -p $(EQ_ROOT)/ref
-	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
+	@gatesyn ref --top $(TOP) --names flat $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
 	  --findings $(EQ_ROOT)/ref/findings.txt --threads $(EQ_THREADS) -o $(EQ_ROOT)/ref/ref.v $(RTL_FILES) \
 	  > $(EQ_ROOT)/ref/ref.log 2>&1 || { tail -5 $(EQ_ROOT)/ref/ref.log; echo "eqcheck: no reference"; exit 1; }
 

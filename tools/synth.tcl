@@ -16,7 +16,10 @@ set_clock_gating -cells $env(CLOCK_GATE)
 set_reset_inputs {adapt_rst_n sample_rst_n}
 
 # design
-read_rtl -top $env(TOP) {*}$env(RTL_FILES)
+# the bits of an unpacked array are named by their place in the whole array (address[8], not address[1][0]), as
+# the sign-off command's RTL reader names them, so that its register check pairs every register by name; this
+# changes names only, and no cell or connection (the same netlist with the names taken out)
+read_rtl -arrays registers -top $env(TOP) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC)
 
 # synthesis view of the resets

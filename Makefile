@@ -86,7 +86,8 @@ $(B)/stitch/stitched.odb: $(B)/stitch/inputs.sha
 
 # revision B: the north strip off the outline
 # the die keeps revision A's width and south-west corner, and loses 6% of A's height at the north edge, rounded down
-# to the 5 nm grid; the netlist is A's after scan stitching, so that the chains keep A's order
+# to the 5 nm grid; the netlist is A's after scan stitching and the spare cells, so that the chains keep A's order
+# and the spare cells their names
 STRIP_SHARE := 0.06
 revision_b: views_b
 floorplan_b: $(BB)/floorplan/floorplan.odb
@@ -99,17 +100,17 @@ $(BB)/floorplan/outline.txt: $(B)/floorplan/floorplan.odb
 	  height = math.floor((die[3] - die[1]) * (1 - $(STRIP_SHARE)) / 0.005 + 1e-6) * 0.005; \
 	  print("%.3f %.3f" % (die[2] - die[0], height)); print(" ".join("%.3f" % value for value in die))' \
 	  $(B)/floorplan/objects.json > $@
-$(BB)/floorplan/inputs.sha: $(B)/stitch/stitched.odb $(BB)/floorplan/outline.txt FORCE
-	$(call stamp,$(B)/stitch/stitched.v $(BB)/floorplan/outline.txt flow/read_design.tcl flow/floorplan.tcl flow/floorplan.py $(SDC),$(LEFS) $(SLOW_LIBS))
+$(BB)/floorplan/inputs.sha: $(B)/spares/spares.odb $(BB)/floorplan/outline.txt FORCE
+	$(call stamp,$(B)/spares/spares.v $(BB)/floorplan/outline.txt flow/read_design.tcl flow/floorplan.tcl flow/floorplan.py $(SDC),$(LEFS) $(SLOW_LIBS))
 $(BB)/floorplan/floorplan.odb: $(BB)/floorplan/inputs.sha
 	@echo "floorplan, revision B"
-	@NETLIST=$(B)/stitch/stitched.v DIE_AREA="$$(sed -n 1p $(BB)/floorplan/outline.txt)" \
+	@NETLIST=$(B)/spares/spares.v DIE_AREA="$$(sed -n 1p $(BB)/floorplan/outline.txt)" \
 	  PLAN_DIE="$$(sed -n 2p $(BB)/floorplan/outline.txt)" OUT=$@ \
 	  $(call layout,flow/floorplan.tcl,$(BB)/floorplan/floorplan.log)
 
 # layout stages of both revisions
-# $(1) is the revision's build folder, $(2) the database that the grid is laid on, $(3) the one that detailed
-# placement starts from
+# $(1) is the revision's build folder, $(2) the database that the grid is laid on, $(3) the one that the spare
+# cells are put into after global placement, and that detailed placement then starts from
 define revision_stages
 $(1)/grid/inputs.sha: $(2) FORCE
 	$$(call stamp,$(2) flow/grid.tcl)
@@ -123,11 +124,17 @@ $(1)/global/global.odb: $(1)/global/inputs.sha
 	@echo "global placement, $(1)"
 	@IN=$(1)/grid/grid.odb OUT=$$@ $$(call layout,flow/global_place.tcl,$(1)/global/global_place.log)
 
-$(1)/place/inputs.sha: $(3) FORCE
-	$$(call stamp,$(3) flow/detail_place.tcl $$(PLACE_SETTINGS) $$(SDC))
+$(1)/spares/inputs.sha: $(3) FORCE
+	$$(call stamp,$(3) flow/spares.tcl $$(SDC))
+$(1)/spares/spares.odb: $(1)/spares/inputs.sha
+	@echo "spare cells, $(1)"
+	@IN=$(3) OUT=$$@ $$(call layout,flow/spares.tcl,$(1)/spares/spares.log)
+
+$(1)/place/inputs.sha: $(1)/spares/spares.odb FORCE
+	$$(call stamp,$(1)/spares/spares.odb flow/detail_place.tcl $$(PLACE_SETTINGS) $$(SDC))
 $(1)/place/placed.def: $(1)/place/inputs.sha
 	@echo "detailed placement, $(1)"
-	@IN=$(3) OUT=$(1)/place/placed.odb $$(call layout,flow/detail_place.tcl,$(1)/place/detail_place.log)
+	@IN=$(1)/spares/spares.odb OUT=$(1)/place/placed.odb $$(call layout,flow/detail_place.tcl,$(1)/place/detail_place.log)
 
 $(1)/cts/inputs.sha: $(1)/place/placed.def FORCE
 	$$(call stamp,$(1)/place/placed.odb flow/read_corners.tcl flow/read_modes.tcl flow/clock_tree.tcl flow/sram_pins.tcl $$(SDC) $$(SHIFT_SDC),$$(FAST_LIBS))
@@ -296,6 +303,10 @@ ci-flow:
 check_floorplan: $(B)/place/placed.def
 	$(PYTHON) flow/check_floorplan.py $<
 
+# revision A's final layout, held to its band (58 +/- 1%), not only under it
+check_floorplan_final: $(B)/eco/eco.def
+	$(PYTHON) flow/check_floorplan.py --final $<
+
 # revision B against A: the outline, utilization and strip, then pins and macros on the kept edges
 PLAN_DIE = $$(sed -n 2p $(BB)/floorplan/outline.txt)
 check_floorplan_b: $(BB)/eco/eco.def $(B)/eco/eco.def
@@ -326,8 +337,8 @@ FORCE:
 include tools/checks.mk
 include tools/equivalence.mk
 
-.PHONY: check_floorplan check_floorplan_b check_revisions_floorplan ir-sources ir-sources-b
-.PHONY: test bench signoff signoff-runs signoff-a signoff-b signoff-checks signoff-checks-b
+.PHONY: check_floorplan check_floorplan_final check_floorplan_b check_revisions_floorplan ir-sources ir-sources-b
+.PHONY: test bench signoff signoff-a signoff-b signoff-checks signoff-checks-b
 
 test:
 	python3 -m pytest -q tests/model tests/checks
@@ -339,15 +350,29 @@ bench:
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 10
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
-signoff-checks: check_floorplan ir-sources scan-shift reset-x idle-power
+signoff-checks: check_floorplan check_floorplan_final ir-sources scan-shift reset-x idle-power
 signoff-checks-b: check_floorplan_b ir-sources-b scan-shift-b idle-power-b
 
-# both revisions: the project's checks run beside the sign-off command, which judges one revision at a time,
-# and the target fails if either revision or any check fails
-signoff: signoff-checks signoff-checks-b signoff-runs
-signoff-runs: views views_b
-	@status=0; $(call signoff_run,santorini_dpd) || status=1; \
-	$(call signoff_run,santorini_dpd_b) || status=1; exit $$status
+# both revisions: once both layouts are built, the project's checks of both revisions run in the background
+# (two at a time, each on 2 to 4 threads) while the sign-off command judges revision A and then revision B on
+# SIGNOFF_CORES cores; this holds with or without -j. The target fails if either revision or any check fails;
+# SIGNOFF OPEN exits 0 and is no sign-off, so the command's last lines are printed for each revision.
+SIGNOFF_LOG := build/signoff-target
+signoff: views views_b
+	@mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); \
+	( $(MAKE) --no-print-directory -j2 signoff-checks signoff-checks-b > $(SIGNOFF_LOG)/checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOG)/checks.status ) & \
+	status=0; \
+	for name in santorini_dpd santorini_dpd_b; do \
+	  $(call signoff_run,$$name) > $(SIGNOFF_LOG)/$$name.log 2>&1 || status=1; \
+	  echo "signoff $$name: $$(tail -1 $(SIGNOFF_LOG)/$$name.log) ($$(( $$(date +%s) - start )) s)"; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/$$name.log || status=1; \
+	done; \
+	wait; checks=$$(cat $(SIGNOFF_LOG)/checks.status 2>/dev/null || echo 1); \
+	grep -E '^(scan-shift|reset-x|idle-power|utilization|ir-sources|check_floorplan|make)' $(SIGNOFF_LOG)/checks.log; \
+	echo "project checks: exit $$checks ($(SIGNOFF_LOG)/checks.log)"; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s after the layouts"; \
+	[ $$checks -eq 0 ] && [ $$status -eq 0 ]
 signoff-a: views signoff-checks
 	$(call signoff_run,santorini_dpd)
 signoff-b: views_b signoff-checks-b

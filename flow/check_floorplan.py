@@ -220,8 +220,23 @@ def main():
 
     # scan chains
     chains = trace_chains(components, pins, nets)
+    # spare scan flip-flops stay outside the chains, with their scan enable tied low, until a change uses them
     scan_cells = {name for name, item in components.items() if item[0].startswith("sg13g2_sdf")}
+    spares = {name for name in scan_cells if name.startswith("spare_")}
+    scan_cells -= spares
     stitched = [cell for cells, _ in chains.values() for cell in cells]
+    tie_of = {}
+    for net, (terminals, _) in nets.items():
+        ties = [component for component, pin in terminals
+                if components.get(component, ("",))[0] == "sg13g2_tielo" and pin == "L_LO"]
+        for component, pin in terminals:
+            tie_of[component, pin] = bool(ties)
+    for name in sorted(spares):
+        if name in stitched:
+            failures.append(f"spare scan flip-flop {name} is in a chain")
+        if not tie_of.get((name, "SCE")):
+            failures.append(f"spare scan flip-flop {name} has its scan enable not tied low")
+    print(f"spare scan flip-flops outside the chains {len(spares)}")
     lengths = [len(cells) for cells, _ in chains.values()]
     print(f"scan chains {len(chains)}, lengths {lengths}")
     for index, (cells, start) in sorted(chains.items()):

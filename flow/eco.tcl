@@ -56,7 +56,43 @@ foreach net [$block getNets] {
 # its own margin on the fast side
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
+
+# port hold against sign-off's reference register
+# The port budgets count from the register whose clock arrival lies nearest the mean (at_mean_arrival in the SDC).
+# The SDC chose that register when it was read, before the extracted parasitics, and so on estimated wires; the
+# port delays are set again here from the register chosen on the extracted wires, as sign-off chooses it. Sign-off
+# also times each corner in a session of its own and takes the register nearest that corner's mean, while this
+# session takes one register for both corners: where its fast arrival lies below the fast mean, the output ports'
+# hold would be counted short by the difference, and where it lies above, the input ports'. For the hold repair the
+# functional mode's -min port delays are lowered by that difference, and set back to the committed SDC's 0 after
+# it, on the same register. The log gives both arrivals and the offsets.
+set_mode func
+proc port_hold_offsets {clock} {
+  set reference [at_mean_arrival $clock]
+  set pin [lindex $reference end]
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found func_fast]} { error "eco: no fast-corner clock arrivals for $clock" }
+  set arrivals [dict get $found func_fast]
+  set mean [::clock_arrival::mean $arrivals]
+  set at [dict get $arrivals $pin]
+  puts [format "eco: %s reference %s, fast arrival %.3f ns against the fast mean %.3f ns" $clock \
+    [get_full_name $pin] $at $mean]
+  return [list $reference [expr {max(0.0, $mean - $at)}] [expr {max(0.0, $at - $mean)}]]
+}
+set adapt_outputs [get_ports {pkt_* coef_* scan_out*} -filter "direction == output"]
+set adapt_inputs [get_ports {pkt_* coef_* scan_in*} -filter "direction == input"]
+set sample_inputs [get_ports {tx_* fb_*} -filter "direction == input"]
+lassign [port_hold_offsets adapt_clk] adapt_reference adapt_out adapt_in
+lassign [port_hold_offsets sample_clk] sample_reference sample_out sample_in
+puts [format "eco: port -min delays lowered by %.3f ns (adapt_clk outputs), %.3f ns (adapt_clk inputs), %.3f ns (sample_clk inputs)" \
+  $adapt_out $adapt_in $sample_in]
+set_output_delay {*}$adapt_reference -min [expr {-$adapt_out}] $adapt_outputs
+set_input_delay {*}$adapt_reference -min [expr {-$adapt_in}] $adapt_inputs
+set_input_delay {*}$sample_reference -min [expr {-$sample_in}] $sample_inputs
 repair_timing -hold -hold_margin 0.02
+set_output_delay {*}$adapt_reference -min 0.0 $adapt_outputs
+set_input_delay {*}$adapt_reference -min 0.0 $adapt_inputs
+set_input_delay {*}$sample_reference -min 0.0 $sample_inputs
 
 # only new and resized cells move
 set locked {}

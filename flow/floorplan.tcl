@@ -105,10 +105,12 @@ cut_rows -row_min_width 80
 
 # tie cells
 # synthesis drives every constant from one tie cell, so each load gets its own, next to it; a netlist that already
-# has a tie cell for each load keeps its own, names and all
+# has a tie cell for each load keeps its own, names and all. The spare cells' tie cells each serve up to eight
+# inputs of their group by design, and a netlist that has only those shared keeps them too, so that revision B
+# carries revision A's spare cells by name
 set shared_ties 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} { incr shared_ties }
   }

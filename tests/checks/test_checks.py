@@ -209,3 +209,14 @@ def test_check_floorplan_fails_on_die_top_inside_the_strip():
     result = check_floorplan("--plan-die", "0", "0", "1300.32", "1060.44")
     assert result.returncode != 0
     assert "the die top at 1000.440 lies inside the north strip from 996.814" in result.stdout
+
+
+SPARE_IN_CHAIN = ROOT / "tests" / "cases" / "checks" / "spare_in_chain" / "placed.def"
+
+
+def test_check_floorplan_fails_on_a_spare_flop_in_a_chain():
+    result = subprocess.run(["python3", "flow/check_floorplan.py", SPARE_IN_CHAIN], cwd=ROOT,
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode != 0
+    assert "spare scan flip-flop spare_g002_flop is in a chain" in result.stdout
+    assert "spare scan flip-flop spare_g002_flop has its scan enable not tied low" in result.stdout

@@ -423,6 +423,44 @@ Data flows from west to east. The capture banks stand in a column at the west ed
 
 The grid has Metal1 rails, TopMetal1 straps north to south that are the block's supply pins, and Metal5 straps east to west, with via stacks at every crossing. Over each SRAM the Metal5 straps are placed from its pin bands, so that they cross VDD! within its band at the pin edge as well as VDDARRAY! and VSS!. Signals use Metal1 to Metal5, and nothing uses TopMetal2. The chip feeds the block from its own TopMetal2 straps, which cross the TopMetal1 straps. The static IR drop is analysed with the supply entering only at those crossings, for the chip grid that the integration notes state (TopMetal2 straps 10 um wide, VDD and VSS alternating every 90 um from the block's south edge).
 
+Spare cells
+-----------
+
+The layout carries spare cells for metal-only changes after the base layers are frozen. ``flow/spares.tcl`` puts them in after global placement and scan stitching and before detailed placement and the clock tree. It finds the units by query: a register keeps its RTL path, whose first level names its unit (``u_rotparam``, ``g_lane[0].u_lane`` and so on), and every unnamed gate joins the unit that most of its neighbours on nets of up to 16 pins belong to. Root clock gates belong to the unit of their neighbours, and nothing is left without a unit. Each unit gets groups in proportion to its cells. Its cells are then cut in turn across their longer extent into as many parts of equal count as it has groups, and each group goes where the cell nearest the middle of its part sits. Detailed placement legalizes the groups with the rest of the logic.
+
+A group holds the cells that the block's logic uses most, at the drive strengths that synthesis chose most (the synthesized netlist has 15,026 ``a22oi_1``, 13,624 ``o21ai_1``, 10,980 each of ``nand2_1`` and ``nor2_1``, 8,176 ``a21oi_1``, 8,004 ``xnor2_1`` and 11,560 ``inv_1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each group
+     - In the block
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2, 1
+     - 192, 96
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2, 2
+     - 192, 192
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1`` (AND-OR)
+     - 1, 1, 1
+     - 96, 96, 96
+   * - ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``
+     - 1, 1
+     - 96, 96
+   * - ``sg13g2_sdfrbpq_1`` (scan flip-flop)
+     - 1 in every second group of a unit
+     - 47
+   * - ``sg13g2_tielo``
+     - 4 (8 inputs at most each)
+     - 384
+
+There are 96 groups, 1,583 cells and 16,571 um2, 0.7% of the final standard-cell area; they count in the utilization below. Lane 0 has 26 groups, lane 1 23, ``u_rotparam`` 17, ``u_capture`` 18, ``u_basis`` 10 and ``u_pktctl`` 2; the reset synchronizers have none. The nearest other group lies 59.8 um away at least, 137.2 um at the median and 511.6 um at most in revision A, and 46.2, 129.5 and 479.3 um in revision B (the spare cells' reports of run R16). A group is named by its unit and number, as ``spare_lane0_07_nand2_a`` and ``spare_rotparam_12_flop``.
+
+Every gate input is tied low by a tie cell of its group, and every output is left open. Gates and tie cells are dont_touch, so that no repair takes or sizes them. The flip-flops are left free, because the tree builder stops at a dont_touch flip-flop: each takes its unit's gated clock (the output of ``u_cg_lane``, ``u_cg_rotparam`` and so on, or ``adapt_clk`` itself in ``u_pktctl``), so that it is a sink of its unit's tree near it, and its data, scan and reset inputs are tied low, so that it holds 0. A first trial put all spare flip-flops on the ``adapt_clk`` trunk; the trunk then had to reach 48 sinks across the die, and skew rose from 0.39 to 1.02 ns (run R16, trial a). The spare flip-flops stay outside the scan chains, which ``make check_floorplan`` checks.
+
+Revision B reads revision A's netlist with the spare cells in it, and ``flow/spares.tcl`` places each group in the unit that its name gives, on revision B's own placement. Both revisions therefore have the same spare cells by name near the same logic, and a change can be made in both with the same cells.
+
 Revision B
 ----------
 

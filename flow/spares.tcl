@@ -12,7 +12,9 @@
 # free for the tree builder, which stops at a dont_touch flip-flop: each takes its unit's gated clock at its clock
 # pin, so that it sits on the unit's tree, and has its data, scan and reset inputs tied low, so that it holds 0.
 #
-# Revision A creates the groups; revision B reads A's netlist, which has them by name, and only places them.
+# A group is named by its unit and number (spare_lane0_07_nand2_a, spare_rotparam_12_flop). Revision A creates the
+# groups; revision B reads A's netlist, which has them by name, and places each in the unit that its name gives, so
+# that a change can use the same spare cells near the same logic in both revisions.
 
 source flow/read_design.tcl
 read_db $::env(IN)
@@ -25,7 +27,7 @@ set dbu [$block getDbUnitsPerMicron]
 # the group and its mix
 # the block's logic is mostly AND-OR-invert gates, two-input NAND and NOR, XNOR and inverters (the synthesized
 # netlist's cell usage), so a group carries those at the drive strengths that synthesis used most, one stronger
-# inverter for a longer net, a MUX2 for a new select, and in every second group a scan flip-flop
+# inverter for a longer net, a MUX2 for a new select, and in every second group of a unit a scan flip-flop
 set group_count 96
 set group_cells {
   inv_a sg13g2_inv_1
@@ -49,15 +51,21 @@ set clock_port adapt_clk
 
 proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 proc master_area {master} { expr {[microns [$master getWidth]] * [microns [$master getHeight]]} }
-proc group_name {group} { format "spare_g%03d" $group }
+# short name of a unit in the spare cells' names: lane0 for g_lane[0].u_lane, rotparam for u_rotparam
+proc unit_tag {unit} {
+  set plain [string map {\\ ""} $unit]
+  if {[regexp {^g_([a-z]+)\[([0-9]+)\]\.u_} $plain -> kind index]} { return $kind$index }
+  return [regsub {^u_} $plain ""]
+}
 
 # units
 # a register or clock gate keeps its RTL path; the first level of that path, or the first two under a generate
 # loop, is its unit
 proc unit_of_name {name} {
-  if {[regexp {^(g_[^.]+\.[^.]+)\.} $name -> unit]} { return $unit }
-  if {[regexp {^(u_[^.]+)\.} $name -> unit]} { return $unit }
-  return ""
+  if {![regexp {^(g_[^.]+\.[^.]+)\.} $name -> unit] && ![regexp {^(u_[^.]+)\.} $name -> unit]} { return "" }
+  # a root clock gate (u_cg_lane, u_cg_rotparam) is no unit of its own, and joins the unit of its neighbours
+  if {[regexp {(^|\.)u_cg_[^.]*$} $unit]} { return "" }
+  return $unit
 }
 
 set cells {}
@@ -116,20 +124,38 @@ set total 0
 foreach unit [array names unit_cells] { incr total [llength $unit_cells($unit)] }
 puts "spares: $unlabelled cells joined no unit (top-level ports, buffers and ties) and carry no spares"
 
-# groups of each unit, in proportion to its cells (largest remainder)
+# groups of each unit
+# revision A gives each unit groups in proportion to its cells (largest remainder); revision B takes the groups
+# that the netlist already has, by the unit in their names
 set units [lsort [array names unit_cells]]
-set given 0
-set remainders {}
-foreach unit $units {
-  set share [expr {double($group_count) * [llength $unit_cells($unit)] / $total}]
-  set groups($unit) [expr {int(floor($share))}]
-  incr given $groups($unit)
-  lappend remainders [list $unit [expr {$share - floor($share)}]]
+array unset tag_unit
+foreach unit $units { set tag_unit([unit_tag $unit]) $unit }
+array unset existing
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([a-z0-9]+)_([0-9]+)_} [$inst getName] -> tag number]} continue
+  if {![info exists tag_unit($tag)]} { error "spares: [$inst getName] names no unit of this design" }
+  set unit $tag_unit($tag)
+  lappend existing($unit) $number
 }
-foreach entry [lsort -real -decreasing -index 1 $remainders] {
-  if {$given >= $group_count} break
-  incr groups([lindex $entry 0])
-  incr given
+foreach unit [array names existing] { set existing($unit) [lsort -unique $existing($unit)] }
+if {[array size existing]} {
+  foreach unit $units {
+    set groups($unit) [expr {[info exists existing($unit)] ? [llength $existing($unit)] : 0}]
+  }
+} else {
+  set given 0
+  set remainders {}
+  foreach unit $units {
+    set share [expr {double($group_count) * [llength $unit_cells($unit)] / $total}]
+    set groups($unit) [expr {int(floor($share))}]
+    incr given $groups($unit)
+    lappend remainders [list $unit [expr {$share - floor($share)}]]
+  }
+  foreach entry [lsort -real -decreasing -index 1 $remainders] {
+    if {$given >= $group_count} break
+    incr groups([lindex $entry 0])
+    incr given
+  }
 }
 
 # cut a unit's cells into parts of equal count, across the longer extent each time
@@ -156,7 +182,6 @@ proc split_points {points parts} {
 }
 
 # the place of each group: the cell of its part that lies nearest the part's mean
-set group 0
 set places {}
 foreach unit $units {
   if {$groups($unit) == 0} {
@@ -165,6 +190,7 @@ foreach unit $units {
   }
   set parts [split_points [cell_points $unit_cells($unit)] $groups($unit)]
   puts [format "spares: unit %-18s %6d cells, %2d groups" [string map {\\ ""} $unit] [llength $unit_cells($unit)] $groups($unit)]
+  set number 0
   foreach part $parts {
     set mx 0.0; set my 0.0
     foreach point $part { set mx [expr {$mx + [lindex $point 0]}]; set my [expr {$my + [lindex $point 1]}] }
@@ -174,8 +200,8 @@ foreach unit $units {
       set d [expr {abs([lindex $point 0] - $mx) + abs([lindex $point 1] - $my)}]
       if {$nearest eq "" || $d < $distance} { set nearest [lindex $point 2]; set distance $d }
     }
-    incr group
-    lappend places [list $group $unit $nearest]
+    incr number
+    lappend places [list [format "spare_%s_%02d" [unit_tag $unit] $number] $unit $nearest $number]
   }
 }
 
@@ -200,11 +226,11 @@ proc new_tie {name} {
   return $net
 }
 foreach place $places {
-  lassign $place group unit nearest
-  set prefix [group_name $group]
+  lassign $place group unit nearest number
+  set prefix $group
   set members {}
   foreach {suffix master} $group_cells { lappend members ${prefix}_$suffix $master }
-  if {$group % $flop_every == 0} { lappend members ${prefix}_flop $flop_master }
+  if {$number % $flop_every == 0} { lappend members ${prefix}_flop $flop_master }
   set insts {}
   set ties 0
   set loads $tie_loads
@@ -267,7 +293,7 @@ foreach group [array names group_insts] {
 puts $report "spare groups: [array size group_insts], cells $count, area [format %.1f $area] um2, created in this run $created"
 foreach master [lsort [array names mix]] { puts $report [format "  %-18s %5d" $master $mix($master)] }
 set gaps {}
-foreach group [lsort -integer [array names group_place]] {
+foreach group [lsort [array names group_place]] {
   lassign $group_place($group) x y
   set nearest ""
   foreach other [array names group_place] {
@@ -277,7 +303,7 @@ foreach group [lsort -integer [array names group_place]] {
     if {$nearest eq "" || $d < $nearest} { set nearest $d }
   }
   lappend gaps $nearest
-  puts $report [format "  group %3d  %-18s at %8.1f %8.1f um, nearest group %6.1f um" $group $group_unit($group) $x $y $nearest]
+  puts $report [format "  %-18s %-18s at %8.1f %8.1f um, nearest group %6.1f um" $group $group_unit($group) $x $y $nearest]
 }
 set gaps [lsort -real $gaps]
 puts $report [format "distance to the nearest group: least %.1f um, median %.1f um, most %.1f um" \

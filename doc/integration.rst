@@ -362,7 +362,7 @@ For shift, ``test_mode`` and ``scan_en`` are driven high and both clocks are dri
 Spare cells
 -----------
 
-Both revisions carry the same 96 groups of spare cells (1,583 cells, 16,571 um2) for metal-only changes, spread over the standard-cell area of each unit in proportion to its logic. A group is named by its unit and number: ``spare_lane0_01`` to ``spare_lane0_26``, ``spare_lane1_01`` to ``_23``, ``spare_rotparam_01`` to ``_17``, ``spare_capture_01`` to ``_18``, ``spare_basis_01`` to ``_10`` and ``spare_pktctl_01`` and ``_02``. Its cells are ``_inv_a`` and ``_inv_b`` (``sg13g2_inv_1``), ``_inv_c`` (``sg13g2_inv_4``), ``_nand2_a`` and ``_nand2_b``, ``_nor2_a`` and ``_nor2_b``, ``_a21oi``, ``_a22oi``, ``_o21ai``, ``_xnor2``, ``_mux2``, and in even-numbered groups ``_flop`` (``sg13g2_sdfrbpq_1``), with tie cells ``_tie0`` to ``_tie3``.
+Both revisions carry the same 96 groups of spare cells (1,583 cells, 16,571 um2) for metal-only changes, spread over the standard-cell area of each unit in proportion to its logic. A group is named by its unit and number: ``spare_lane0_01`` to ``spare_lane0_26``, ``spare_lane1_01`` to ``_23``, ``spare_rotparam_01`` to ``_17``, ``spare_capture_01`` to ``_18``, ``spare_basis_01`` to ``_10`` and ``spare_pktctl_01`` and ``_02``. Its cells are ``_inv_a`` and ``_inv_b`` (``sg13g2_inv_1``), ``_inv_c`` (``sg13g2_inv_4``), ``_nand2_a`` and ``_nand2_b``, ``_nor2_a`` and ``_nor2_b``, ``_a21oi``, ``_a22oi``, ``_o21ai``, ``_xnor2``, ``_mux2``, and in even-numbered groups ``_flop`` (``sg13g2_sdfrbpq_1``), with tie cells ``_tie0`` to ``_tie3`` driving the nets ``_low0`` to ``_low3``.
 
 A change uses a spare gate by taking its inputs off the tie net and its output to the new load. The inputs are tied low, and the outputs are left open. Each spare flip-flop is clocked by its unit's gated clock (``adapt_clk`` in ``u_pktctl``), is held in reset with its data, scan enable and scan input tied low, and is in no scan chain. A change that uses one connects its ``RESET_B`` to the unit's reset and its data, and a change that must keep scan coverage stitches it into a chain. The spare gates are marked dont_touch in the layout database. The reports of the spare cells' stage give each group's place (run R16; ``build/flow/spares/spares.rpt`` and ``build/flow_b/spares/spares.rpt``).
 

@@ -218,10 +218,11 @@ proc unit_clock {unit} {
   return [[$block findBTerm $::clock_port] getNet]
 }
 set created 0
-proc new_tie {name} {
+# a tie cell spare_..._tieK drives the net spare_..._lowK (a cell and a net of one name stop some netlist readers)
+proc new_tie {prefix k} {
   set block [ord::get_db_block]
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::tie_master] $name]
-  set net [odb::dbNet_create $block $name]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::tie_master] ${prefix}_tie$k]
+  set net [odb::dbNet_create $block ${prefix}_low$k]
   [$tie findITerm L_LO] connect $net
   return $net
 }
@@ -243,7 +244,7 @@ foreach place $places {
         if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
         if {[$mterm getName] eq "CLK"} { $iterm connect [unit_clock $unit]; continue }
         if {$loads == $tie_loads} {
-          set tie_net [new_tie ${prefix}_tie$ties]
+          set tie_net [new_tie $prefix $ties]
           incr ties
           set loads 0
         }
@@ -258,7 +259,7 @@ foreach place $places {
   # tie cells of the group, found or new, and their nets, held once all loads are on them
   for {set k 0} {[set tie [$block findInst ${prefix}_tie$k]] ne "NULL"} {incr k} {
     $tie setDoNotTouch 1
-    [$block findNet ${prefix}_tie$k] setDoNotTouch 1
+    [$block findNet ${prefix}_low$k] setDoNotTouch 1
     lappend insts $tie
   }
   # side by side in the row of the nearest cell, centred on it

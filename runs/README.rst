@@ -150,3 +150,48 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 152,470
      - 58.1%
+   * - R16a spare flip-flops on the adapt_clk trunk (A, B)
+     - post-route ECO
+     - -0.182 (A), -0.492 (B)
+     - -6.199 (A), -10.264 (B)
+     - -0.698 (A, func slow)
+     - 0
+     - 0
+     - 
+     - 
+   * - R16b spare flip-flops on their unit's clock (A, B)
+     - post-route ECO
+     - +0.189 (A), +0.134 (B)
+     - 0
+     - -0.027 (A, fast), +0.062 (B, fast)
+     - 0
+     - 0
+     - 
+     - 
+   * - R16c ECO port delays from the reference on extracted wires (A, B)
+     - post-route ECO
+     - +0.189 (A), +0.134 (B)
+     - 0
+     - +0.063 (A, fast), +0.068 (B, fast)
+     - 0
+     - 0
+     - 
+     - 
+   * - R16e spare groups named by unit, tie nets apart (A, B)
+     - post-route ECO
+     - +0.187 (A), +0.089 (B)
+     - 0
+     - +0.037 (A, fast), +0.066 (B, fast)
+     - 0
+     - 0
+     - 
+     - 58.5% (A), 63.4% (B)
+   * - R17 whole sign-off of revision A, --record
+     - sign-off, all checks: SIGNOFF PASS
+     - +0.528
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 131,661 synthesized
+     - 58.5%

@@ -4,19 +4,19 @@ santorini_dpd,bench_adapt_start_ns,912
 santorini_dpd,bench_idle_end_ns,1.181e+06
 santorini_dpd,bench_idle_start_ns,1.16e+06
 santorini_dpd,bench_update_cycles,137
-santorini_dpd,cell_area_um2,2.28172e+06
+santorini_dpd,cell_area_um2,2.29899e+06
 santorini_dpd,core_area_um2,5.62328e+06
 santorini_dpd,die_area_um2,5.70438e+06
 santorini_dpd,excepted_endpoints,29752
 santorini_dpd,exceptions,12
-santorini_dpd,hold_slack_ns,0.079553
+santorini_dpd,hold_slack_ns,0.064679
 santorini_dpd,max_delays_ns,7.692
 santorini_dpd,period_ns,7.692
-santorini_dpd,power_mw,110.992
-santorini_dpd,setup_slack_ns,0.400352
+santorini_dpd,power_mw,113.189
+santorini_dpd,setup_slack_ns,0.528035
 santorini_dpd,synth_cells,131661
 santorini_dpd,timed_endpoints,92095
-santorini_dpd,wire_length_um,7.26341e+06
+santorini_dpd,wire_length_um,7.37155e+06
 santorini_dpd_b,bench_adapt_end_ns,1.15876e+06
 santorini_dpd_b,bench_adapt_start_ns,912
 santorini_dpd_b,bench_idle_end_ns,1.181e+06

@@ -220,3 +220,33 @@ def test_check_floorplan_fails_on_a_spare_flop_in_a_chain():
     assert result.returncode != 0
     assert "spare scan flip-flop spare_g002_flop is in a chain" in result.stdout
     assert "spare scan flip-flop spare_g002_flop has its scan enable not tied low" in result.stdout
+
+
+def excerpt(tmp_path, log_text, checks):
+    log = tmp_path / "run.log"
+    log.write_text(log_text)
+    report = tmp_path / "report.json"
+    report.write_text('{"name": "x", "verdict": "PASS", "release": false, "checks": '
+                      '{"ir": {"items": [{"name": "drop/VDD", "status": "pass", "text": "0.1 %"}]}}}')
+    return subprocess.run(["python3", str(ROOT / "runs" / "excerpt.py"), "--title", "t", "--log", str(log),
+                           "--report", str(report)] + checks, capture_output=True, text=True, timeout=60)
+
+
+def test_excerpt_lists_verdicts_and_items(tmp_path):
+    result = excerpt(tmp_path, "signoff 1.6d: x\nPASS  ir  2 of 2\nnoise\nSIGNOFF PASS x: 1 passed\n", ["ir"])
+    assert result.returncode == 0, result.stderr
+    assert "PASS  ir  2 of 2" in result.stdout and "SIGNOFF PASS x" in result.stdout
+    assert "noise" not in result.stdout
+    assert "ir       drop/VDD: pass 0.1 %" in result.stdout
+
+
+def test_excerpt_fails_without_verdict_line(tmp_path):
+    result = excerpt(tmp_path, "signoff 1.6d: x\nPASS  ir  2 of 2\n", ["ir"])
+    assert result.returncode != 0
+    assert "no SIGNOFF verdict line" in result.stderr
+
+
+def test_excerpt_fails_on_absent_check(tmp_path):
+    result = excerpt(tmp_path, "SIGNOFF PASS x: 1 passed\n", ["ir", "clocks"])
+    assert result.returncode != 0
+    assert "no check named clocks" in result.stderr

@@ -9,6 +9,8 @@ layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
 # settings of the placement repairs
 export PLACE_SETTINGS := tools/place_settings.tcl
+# revision B's, which read those and keep revision A's logic
+PLACE_SETTINGS_B := tools/place_settings_b.tcl
 
 # repair on extracted wires after detailed routing
 export ROUTED_REPAIR := tools/route_repair.tcl

@@ -110,7 +110,8 @@ $(BB)/floorplan/floorplan.odb: $(BB)/floorplan/inputs.sha
 
 # layout stages of both revisions
 # $(1) is the revision's build folder, $(2) the database that the grid is laid on, $(3) the one that the spare
-# cells are put into after global placement, and that detailed placement then starts from
+# cells are put into after global placement, and that detailed placement then starts from, $(4) the settings of
+# the repairs, which detailed placement stores in the database for the later stages
 define revision_stages
 $(1)/grid/inputs.sha: $(2) FORCE
 	$$(call stamp,$(2) flow/grid.tcl)
@@ -131,10 +132,11 @@ $(1)/spares/spares.odb: $(1)/spares/inputs.sha
 	@IN=$(3) OUT=$$@ $$(call layout,flow/spares.tcl,$(1)/spares/spares.log)
 
 $(1)/place/inputs.sha: $(1)/spares/spares.odb FORCE
-	$$(call stamp,$(1)/spares/spares.odb flow/detail_place.tcl $$(PLACE_SETTINGS) $$(SDC))
+	$$(call stamp,$(1)/spares/spares.odb flow/detail_place.tcl $(4) $$(SDC))
 $(1)/place/placed.def: $(1)/place/inputs.sha
 	@echo "detailed placement, $(1)"
-	@IN=$(1)/spares/spares.odb OUT=$(1)/place/placed.odb $$(call layout,flow/detail_place.tcl,$(1)/place/detail_place.log)
+	@PLACE_SETTINGS=$(lastword $(4)) IN=$(1)/spares/spares.odb OUT=$(1)/place/placed.odb \
+	  $$(call layout,flow/detail_place.tcl,$(1)/place/detail_place.log)
 
 $(1)/cts/inputs.sha: $(1)/place/placed.def FORCE
 	$$(call stamp,$(1)/place/placed.odb flow/read_corners.tcl flow/read_modes.tcl flow/clock_tree.tcl flow/sram_pins.tcl $$(SDC) $$(SHIFT_SDC),$$(FAST_LIBS))
@@ -167,8 +169,9 @@ $(1)/place/placed.png: $(1)/place/placed.def flow/picture.tcl
 $(1)/eco/eco.png: $(1)/eco/eco.def flow/picture.tcl
 	@DEF=$$< PNG=$$@ WIDTH=800 $$(call view,flow/picture.tcl,$(1)/eco/picture.log)
 endef
-$(eval $(call revision_stages,$(B),$(B)/scan/swapped.odb,$(B)/stitch/stitched.odb))
-$(eval $(call revision_stages,$(BB),$(BB)/floorplan/floorplan.odb,$(BB)/global/global.odb))
+# revision B keeps revision A's logic, so its repairs size and buffer but swap no pins and rebuild no cones
+$(eval $(call revision_stages,$(B),$(B)/scan/swapped.odb,$(B)/stitch/stitched.odb,$(PLACE_SETTINGS)))
+$(eval $(call revision_stages,$(BB),$(BB)/floorplan/floorplan.odb,$(BB)/global/global.odb,$(PLACE_SETTINGS) $(PLACE_SETTINGS_B)))
 
 # clock reports after the tree
 # CORNER_LIBS_slow and the others name each corner's views

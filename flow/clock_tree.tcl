@@ -99,6 +99,17 @@ foreach sram $srams {
   $tap setLocation [expr {int($sram_x)}] [expr {int($sram_y)}]
   $tap setPlacementStatus PLACED
   [$tap findITerm A] connect $chosen
+  # the tap stands at the SRAM's pins, often far from the tree buffer that it is taken from, so a buffer weaker
+  # than the tap cell is sized up to it: in R18's first layout of revision B a buf_2 drove such a wire (0.19 pF,
+  # a 0.6 ns edge at the slow corner) and put the capture registers below it 0.55 ns behind the other port
+  # registers, over the sign-off's port skew limit of 0.5 ns
+  set driver [[$chosen getFirstOutput] getInst]
+  set driver_master [[$driver getMaster] getName]
+  if {[regexp {^sg13g2_buf_([0-9]+)$} $driver_master -> driver_size]
+      && [regexp {^sg13g2_buf_([0-9]+)$} $tap_cell -> tap_size] && $driver_size < $tap_size} {
+    $driver swapMaster [$db findMaster $tap_cell]
+    puts "clock tree: [$driver getName] sized from $driver_master to $tap_cell for the tap of $name"
+  }
   set tap_net [odb::dbNet_create $block ${name}_clock]
   $tap_net setSigType CLOCK
   [$tap findITerm X] connect $tap_net

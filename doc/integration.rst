@@ -252,7 +252,7 @@ The insertion delay is the latency from the clock port to the clock pins. The ta
      - 
      - 
 
-Every SRAM is clocked by adapt_clk from a tap of its own ahead of the registers at its pins. The lead is the mean latency of those registers less the latency at the SRAM's clock pin. It is planned at about 0.5 ns at the slow corner and lies between 0.431 and 0.648 ns there in revision A and between 0.363 and 0.858 ns in revision B. The lane banks' two clock pins, ``A_CLK`` and ``B_CLK``, share one tap.
+Every SRAM is clocked by adapt_clk from a tap of its own ahead of the registers at its pins. The lead is the mean latency of those registers less the latency at the SRAM's clock pin. It is planned at about 0.5 ns at the slow corner and lies between 0.553 and 0.947 ns there in revision A (layout of R16e) and between 0.366 and 0.888 ns in revision B (layout of R18), by the flow's extraction of the final layouts (``make timing timing_b``, the clock reports). Where a tap is taken from a tree buffer weaker than the tap cell, that buffer is sized up to the tap cell: in revision B one ``sg13g2_buf_2`` in the capture unit's branch became an ``sg13g2_buf_8``, which brought that unit's port registers back within 0.24 ns of the mean. The lane banks' two clock pins, ``A_CLK`` and ``B_CLK``, share one tap.
 
 At the slow corner the adapter's mean register latency of 2.158 ns is spent as 0.438 ns in the trunk up to the first gate, 0.213 ns in the root gates, 1.203 ns in the branches below them, 0.133 ns in inferred gates and 0.171 ns in the last buffer and its wires (R10). Wire delay is 6% of it. The root gates stand at the ``adapt_clk`` pin, so that the trunk that toggles between runs is short, and the branches below them cross the die.
 

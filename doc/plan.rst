@@ -313,7 +313,7 @@ The start reaches the sample side by a four-phase handshake. It is issued only w
 
 The sample domain's reset is the sample reset synchronizer applied to (``sample_rst_n`` and ``adapt_rst_n``), so either reset asserts it asynchronously and it is released by sample_clk. On the adapter side, ``adapt_rst_n`` clears everything asynchronously, and ``sample_rst_n`` reaches the adapter side only through a ``dpd_sync`` synchronizer, whose output clears the capture logic there synchronously (FIFO read sides, handshake, capture sequencer and bank controls). The adapter-side capture logic is therefore never changed asynchronously while it runs.
 
-Clock gating is used throughout. The adapter trunk ends in root gates, one for each unit and lane, enabled by the packet controller's sequencer, and synthesis infers register-level gates below them. The sample domain has its own gate, opened only for a capture. Between runs only the trunk, the packet controller and the synchronizers toggle. Each SRAM clock pin has its own tap about 0.5 ns ahead of the registers at its pins.
+Clock gating is used throughout. The adapter trunk ends in root gates, one for each unit and lane, enabled by the packet controller's sequencer, and synthesis infers register-level gates below them. The sample domain has its own gate, opened only for a capture. Between runs only the trunk, the packet controller and the synchronizers toggle. Each SRAM clock pin has its own tap about 0.5 ns ahead of the registers at its pins. A tap stands at the SRAM's pins and is taken from the tree above the nearest of those registers; where the buffer that it is taken from is weaker than the tap cell (``sg13g2_buf_8``), that buffer is sized up to it, since the tap's wire can be long.
 
 Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched after placement. One chain carries the sample-domain flops first and joins the adapter flops through a lockup latch. ``scan_en`` enables every clock gate. ``test_mode`` bypasses the reset synchronizers, forces the internally derived resets (the synchronized sample reset on the adapter side) inactive, and holds every SRAM's enable low.
 
@@ -466,4 +466,4 @@ Revision B
 
 Revision B is the same block on an outline 6% shorter. The chip's next stepping takes a full-width strip of 6% of the block's height (125.65 um) off the north edge. Revision B keeps revision A's width and south-west corner, and its die height is 2094.12 x 0.94 = 1968.47 um, rounded down to the 5 nm manufacturing grid so that nothing of the block enters the strip. The core keeps A's insets, so it is 2704.8 x 1953.35 um, and the standard cells take about 63% of it less the macros.
 
-Revision B starts from revision A's netlist after scan stitching, so it has A's registers, clock gates and scan chain order. The floorplan script is the same, with the die given. Macros and the west, east and south pins are placed from A's outline and keep A's positions, layers and shapes exactly, and the north pins keep their order and x positions on the lower edge. Every stage after the floorplan (grid, placement, clock tree, routing, ECO and GDS) runs the same scripts as revision A. Revision B's final netlist is proved equal to the RTL with scan held off, and sign-off compares it with revision A's final layout (logic, ports and pin order).
+Revision B starts from revision A's netlist after scan stitching, so it has A's registers, clock gates and scan chain order. The floorplan script is the same, with the die given. Macros and the west, east and south pins are placed from A's outline and keep A's positions, layers and shapes exactly, and the north pins keep their order and x positions on the lower edge. Every stage after the floorplan (grid, placement, clock tree, routing, ECO and GDS) runs the same scripts as revision A. Its repairs keep revision A's logic: from detailed placement on they may size cells, add buffers and copy gates, but swap no pins and rebuild no cones of logic, so that sign-off's frozen logic item holds revision B's netlist to revision A's. Revision B's final netlist is proved equal to the RTL with scan held off, and sign-off compares it with revision A's final layout (logic, ports and pin order).

@@ -195,3 +195,39 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 131,661 synthesized
      - 58.5%
+   * - R18a whole sign-off of revision B (R16e layout), --record, stopped
+     - sign-off: clocks (port skew 0.553 ns) and frozen (1,404 logic changes) fail
+     - +0.089 (flow)
+     - 0
+     - +0.066 (fast, flow)
+     - 0
+     - 0
+     - 
+     - 63.4%
+   * - R18b revision B keeps A's logic, tap buffer sized
+     - post-route ECO; sign-off frozen and clocks pass
+     - +0.265
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 
+     - 63.6%
+   * - R18c release run of revision A (R17 layout)
+     - sign-off --release: SIGNOFF PASS
+     - +0.528
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 131,661 synthesized
+     - 58.5%
+   * - R19 whole sign-off of revision B (R18b layout), --record
+     - sign-off, all checks: SIGNOFF PASS
+     - +0.564
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 131,661 synthesized
+     - 63.6%

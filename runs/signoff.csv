@@ -22,16 +22,16 @@ santorini_dpd_b,bench_adapt_start_ns,912
 santorini_dpd_b,bench_idle_end_ns,1.181e+06
 santorini_dpd_b,bench_idle_start_ns,1.16e+06
 santorini_dpd_b,bench_update_cycles,137
-santorini_dpd_b,cell_area_um2,2.27492e+06
+santorini_dpd_b,cell_area_um2,2.27746e+06
 santorini_dpd_b,core_area_um2,5.27566e+06
 santorini_dpd_b,die_area_um2,5.36211e+06
 santorini_dpd_b,excepted_endpoints,29752
 santorini_dpd_b,exceptions,12
-santorini_dpd_b,hold_slack_ns,0.07856
+santorini_dpd_b,hold_slack_ns,0.087023
 santorini_dpd_b,max_delays_ns,7.692
 santorini_dpd_b,period_ns,7.692
-santorini_dpd_b,power_mw,109.448
-santorini_dpd_b,setup_slack_ns,0.538916
+santorini_dpd_b,power_mw,110.201
+santorini_dpd_b,setup_slack_ns,0.563727
 santorini_dpd_b,synth_cells,131661
 santorini_dpd_b,timed_endpoints,92095
-santorini_dpd_b,wire_length_um,7.17131e+06
+santorini_dpd_b,wire_length_um,7.09912e+06

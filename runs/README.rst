@@ -231,3 +231,12 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 131,661 synthesized
      - 63.6%
+   * - R20 release run of revision B (R18b layout)
+     - sign-off --release: SIGNOFF PASS
+     - +0.564
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 131,661 synthesized
+     - 63.6%

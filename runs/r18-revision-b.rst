@@ -83,3 +83,10 @@ R19: revision B's record run on the new layout
 frozen passed with 0 changes in ports, logic and pin order against revision A's final layout. rtl passed 7 of 7 items on its first reading: 100 of 100 outputs, 13,197 of 14,714 next states (the rest rest on 64 random runs of 20,000 cycles without a difference), and all clocks, resets and 3,456 macro inputs. DRC and LVS passed, with the kit's extra rules left out as for any run of over 10,000 cells.
 
 Revision B's project checks on this layout: ``make idle-power-b`` 3.4% (2.696 mW idle against 79.4 mW in the adaptation run, standard cells; 6,450 s), ``make scan-shift-b`` PASS (149 s), ``make ir-sources-b`` and ``make check_floorplan_b`` PASS, ``make equivalence-b`` proved (77 s).
+
+R20: revision B's release run
+-----------------------------
+
+``signoff run signoff/santorini_dpd_b.toml -j 10 --release`` ran from commit 2d9f3b7 on the layout of R18b, with nothing else beside it. It ended in SIGNOFF PASS after about 5,500 s: 32 checks passed, among them record (20 of 20 figures within 2% of R19's), rtl (7 of 7) and frozen (0 changes), and levels and faults had nothing to judge. Its figures are those of R19. ``runs/r18/release-b.txt`` holds the verdict lines and the items of rtl, frozen, record, clocks, ir, slack and mutants.
+
+Both release runs, R18c and R20, were started by hand on the layouts in the build folder, one after the other. They are not the one ``make signoff`` from a clean checkout that release 1.1 asks for.

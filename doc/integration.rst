@@ -3,7 +3,7 @@ Santorini-DPD integration notes
 
 Santorini-DPD is one flat block, ``santorini_dpd``, on IHP SG13G2. It has two clocks, adapt_clk at 130 MHz and sample_clk at 122.88 MHz, which are asynchronous in the functional mode, and twelve SRAMs. The block ships in two revisions built from one netlist. Revision A has the outline below. Revision B is the same block with a full-width strip taken off its north edge, where the predistorter of the next stepping grows. The ports and their behaviour are given in the interface specification (Santorini-DPD interface), and this page gives what the chip needs to place, supply, clock, constrain and test the block.
 
-Figures measured on a layout name the run that gave them, as listed in the run table: R10 is revision A's final layout and R11 revision B's.
+Figures measured on a layout name the run that gave them, as listed in the run table. R21 is the make signoff from a clean checkout of commit ff85c2a, on the final layouts that it built; each revision's final DEF and netlist there have the same SHA-256 as those of the build folder in which R20 judged revision B. R10 and R11 are the older layouts of revisions A and B, before the register names and the spare cells of R16.
 
 Outline
 -------
@@ -22,12 +22,12 @@ Coordinates are in um from the south-west corner of the die, which is the same i
      - 2724.0 x 2094.12
      - (9.6, 7.56) to (2714.4, 2086.56)
      - 5.704 mm2
-     - 58.1% (R10)
+     - 58.5% (R21)
    * - B
      - 2724.0 x 1968.47
      - (9.6, 7.56) to (2714.4, 1960.91)
      - 5.362 mm2
-     - 63.5% (R11)
+     - 63.6% (R21)
 
 Revision B's die height is 94% of revision A's, rounded down to the 5 nm grid, so the strip is 125.65 um high. No macro or macro halo lies in it and no west or east pin enters it, so revision B keeps every macro where revision A has it. The highest macro is the upper lane bank (``g_lane[1].u_lane.u_bank.u_macro``), whose north edge is at y = 1966.49, 1.98 um below revision B's north edge and 5.58 um above B's core, in the core inset. Its pins face south, so it has no halo on that side.
 
@@ -36,7 +36,7 @@ The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply straps.
 Pins
 ----
 
-Signal pins are 0.2 um wide and reach 0.72 um into the die from its edge, so a pin's centre lies 0.36 um inside the edge. Pins on the west and east edges are on Metal3 at a pitch of 1.68 um, and pins on the south and north edges are on Metal2 at a pitch of 1.92 um. The table lists each edge's pins in order, from south to north on the west and east edges and from west to east on the south and north edges. A bus takes one pitch per bit with bit 0 first. Positions are pin centres along the edge, the same in both revisions (R10, R11).
+Signal pins are 0.2 um wide and reach 0.72 um into the die from its edge, so a pin's centre lies 0.36 um inside the edge. Pins on the west and east edges are on Metal3 at a pitch of 1.68 um, and pins on the south and north edges are on Metal2 at a pitch of 1.92 um. The table lists each edge's pins in order, from south to north on the west and east edges and from west to east on the south and north edges. A bus takes one pitch per bit with bit 0 first. Positions are pin centres along the edge, the same in both revisions (R10 and R11, and again in the final layouts of R21, where the first and last pin of every group were read from the DEF and the revision comparison found 0 differences in the kept pins).
 
 .. list-table::
    :header-rows: 1
@@ -140,9 +140,9 @@ The static IR drop of the sign-off run is computed with the supply entering at e
 Clocks
 ------
 
-Each clock enters at one port and is distributed by a buffered tree. adapt_clk ends in a root clock gate for each unit and lane, enabled by the packet controller, with gates inferred by synthesis below them. sample_clk has one root gate, which is opened only for a capture. A register or SRAM pin with no gate on its path is ungated. Between runs only the ungated part toggles. It is the clock trunk with 63 registers on adapt_clk (36 in the packet controller, 26 synchronizer and reset synchronizer stages, and the capture-ready flag) and 22 registers on sample_clk (synchronizer and reset synchronizer stages) in both final layouts (R10, R11).
+Each clock enters at one port and is distributed by a buffered tree. adapt_clk ends in a root clock gate for each unit and lane, enabled by the packet controller, with gates inferred by synthesis below them. sample_clk has one root gate, which is opened only for a capture. A register or SRAM pin with no gate on its path is ungated. Between runs only the ungated part toggles. It is the clock trunk with 64 registers on adapt_clk (36 in the packet controller, 26 synchronizer and reset synchronizer stages, the capture-ready flag and the spare flip-flop ``spare_pktctl_02_flop``) and 22 registers on sample_clk (synchronizer and reset synchronizer stages) in both final layouts (R21).
 
-The insertion delay is the latency from the clock port to the clock pins. The table gives the late arrival of the rising edge with the constraints' 5% derate on extracted parasitics, from the final layouts of revision A (run R10) and revision B (run R11). Both modes give the same figures, since the constants of the shift mode do not change the clock network. Skew is the maximum less the minimum register latency. The flow's clock reports (``flow/clock_report.tcl`` and ``flow/clock_latency.tcl``, written for every mode and corner under each revision's ``eco`` folder) give these figures and split the latency into trunk, root gates, branches and leaves.
+The insertion delay is the latency from the clock port to the clock pins. The table gives the late arrival of the rising edge with the constraints' 5% derate on extracted parasitics, from the final layouts of both revisions (R21, the flow's clock and latency reports on the flow's extraction). The register counts include the 47 spare flip-flops. The functional and the shift mode's reports give the same register and SRAM figures at every corner (R21), since the constants of the shift mode do not change the clock network. Skew is the maximum less the minimum register latency. The flow's clock reports (``flow/clock_report.tcl`` and ``flow/clock_latency.tcl``, written for every mode and corner under each revision's ``eco`` folder by ``make timing timing_b``) give these figures and split the latency into trunk, root gates, branches and leaves.
 
 .. list-table::
    :header-rows: 1
@@ -158,105 +158,105 @@ The insertion delay is the latency from the clock port to the clock pins. The ta
    * - A
      - adapt_clk
      - slow
-     - 13,485
-     - 1.999, 2.158, 2.391
-     - 0.392
-     - 1.524 to 1.769
-     - 0.431 to 0.648
+     - 13,532
+     - 2.118, 2.295, 2.506
+     - 0.388
+     - 1.394 to 1.844
+     - 0.553 to 0.947
    * - A
      - adapt_clk
      - typical
-     - 13,485
-     - 1.280, 1.368, 1.516
-     - 0.236
-     - 0.968 to 1.130
-     - 0.266 to 0.403
+     - 13,532
+     - 1.351, 1.458, 1.592
+     - 0.241
+     - 0.909 to 1.173
+     - 0.343 to 0.584
    * - A
      - adapt_clk
      - fast
-     - 13,485
-     - 0.861, 0.915, 1.016
+     - 13,532
+     - 0.906, 0.979, 1.080
+     - 0.174
+     - 0.625 to 0.797
+     - 0.220 to 0.376
+   * - A
+     - sample_clk
+     - slow
+     - 1,225
+     - 2.315, 2.385, 2.437
+     - 0.121
+     - 
+     - 
+   * - A
+     - sample_clk
+     - typical
+     - 1,225
+     - 1.465, 1.521, 1.540
+     - 0.075
+     - 
+     - 
+   * - A
+     - sample_clk
+     - fast
+     - 1,225
+     - 0.991, 1.038, 1.060
+     - 0.069
+     - 
+     - 
+   * - B
+     - adapt_clk
+     - slow
+     - 13,532
+     - 2.039, 2.230, 2.475
+     - 0.436
+     - 1.481 to 1.982
+     - 0.366 to 0.888
+   * - B
+     - adapt_clk
+     - typical
+     - 13,532
+     - 1.306, 1.408, 1.552
+     - 0.247
+     - 0.964 to 1.240
+     - 0.229 to 0.541
+   * - B
+     - adapt_clk
+     - fast
+     - 13,532
+     - 0.869, 0.934, 1.026
      - 0.156
-     - 0.648 to 0.764
-     - 0.168 to 0.270
-   * - A
-     - sample_clk
-     - slow
-     - 1,225
-     - 2.033, 2.107, 2.149
-     - 0.117
-     - 
-     - 
-   * - A
-     - sample_clk
-     - typical
-     - 1,225
-     - 1.284, 1.333, 1.352
-     - 0.068
-     - 
-     - 
-   * - A
-     - sample_clk
-     - fast
-     - 1,225
-     - 0.860, 0.898, 0.913
-     - 0.053
-     - 
-     - 
-   * - B
-     - adapt_clk
-     - slow
-     - 13,485
-     - 2.002, 2.226, 2.492
-     - 0.490
-     - 1.476 to 1.904
-     - 0.363 to 0.858
-   * - B
-     - adapt_clk
-     - typical
-     - 13,485
-     - 1.292, 1.411, 1.553
-     - 0.261
-     - 0.939 to 1.221
-     - 0.207 to 0.538
-   * - B
-     - adapt_clk
-     - fast
-     - 13,485
-     - 0.871, 0.943, 1.012
-     - 0.141
-     - 0.633 to 0.831
-     - 0.111 to 0.350
+     - 0.665 to 0.818
+     - 0.155 to 0.340
    * - B
      - sample_clk
      - slow
      - 1,225
-     - 2.241, 2.275, 2.328
-     - 0.087
+     - 2.255, 2.274, 2.364
+     - 0.109
      - 
      - 
    * - B
      - sample_clk
      - typical
      - 1,225
-     - 1.420, 1.438, 1.468
-     - 0.047
+     - 1.440, 1.449, 1.466
+     - 0.026
      - 
      - 
    * - B
      - sample_clk
      - fast
      - 1,225
-     - 0.955, 0.971, 0.988
-     - 0.033
+     - 0.969, 0.993, 1.004
+     - 0.035
      - 
      - 
 
-Every SRAM is clocked by adapt_clk from a tap of its own ahead of the registers at its pins. The lead is the mean latency of those registers less the latency at the SRAM's clock pin. It is planned at about 0.5 ns at the slow corner and lies between 0.553 and 0.947 ns there in revision A (layout of R16e) and between 0.366 and 0.888 ns in revision B (layout of R18), by the flow's extraction of the final layouts (``make timing timing_b``, the clock reports). Where a tap is taken from a tree buffer weaker than the tap cell, that buffer is sized up to the tap cell: in revision B one ``sg13g2_buf_2`` in the capture unit's branch became an ``sg13g2_buf_8``, which brought that unit's port registers back within 0.24 ns of the mean. The lane banks' two clock pins, ``A_CLK`` and ``B_CLK``, share one tap.
+Every SRAM is clocked by adapt_clk from a tap of its own ahead of the registers at its pins. The lead is the mean latency of those registers less the latency at the SRAM's clock pin. It is planned at about 0.5 ns at the slow corner and lies between 0.553 and 0.947 ns there in revision A and between 0.366 and 0.888 ns in revision B, by the flow's extraction of the final layouts (R21, ``make timing timing_b``, the clock reports). Where a tap is taken from a tree buffer weaker than the tap cell, that buffer is sized up to the tap cell: in revision B one ``sg13g2_buf_2`` in the capture unit's branch became an ``sg13g2_buf_8``, which brought that unit's port registers back within 0.24 ns of the mean. The lane banks' two clock pins, ``A_CLK`` and ``B_CLK``, share one tap.
 
-At the slow corner the adapter's mean register latency of 2.158 ns is spent as 0.438 ns in the trunk up to the first gate, 0.213 ns in the root gates, 1.203 ns in the branches below them, 0.133 ns in inferred gates and 0.171 ns in the last buffer and its wires (R10). Wire delay is 6% of it. The root gates stand at the ``adapt_clk`` pin, so that the trunk that toggles between runs is short, and the branches below them cross the die.
+At the slow corner revision A's mean adapter register latency of 2.295 ns is spent as 0.525 ns in the trunk up to the first gate, 0.216 ns in the root gates, 1.258 ns in the branches below them, 0.123 ns in inferred gates and 0.173 ns in the last buffer and its wires; revision B's 2.230 ns as 0.548, 0.253, 1.131, 0.125 and 0.173 ns (R21, the latency reports). Wire delay is 6.2% of it in both. The root gates stand at the ``adapt_clk`` pin, so that the trunk that toggles between runs is short, and the branches below them cross the die.
 
-The chip's clock tree must count each clock port as a sink whose insertion delay is the block's mean register latency, because the port budgets below count from that time. In the shift mode both clock ports must be driven in phase. The block is timed with no skew between the two ports and a hold uncertainty of 0.05 ns, and at the slow corner its sample tree reaches its registers 0.051 ns earlier on average than the adapter tree in revision A (R10) and 0.049 ns later in revision B (R11).
+The chip's clock tree must count each clock port as a sink whose insertion delay is the block's mean register latency, because the port budgets below count from that time. In the shift mode both clock ports must be driven in phase. The block is timed with no skew between the two ports and a hold uncertainty of 0.05 ns, and at the slow corner its sample tree reaches its registers 0.090 ns later on average than the adapter tree in revision A and 0.044 ns later in revision B (R21).
 
 Port budgets
 ------------
@@ -393,8 +393,8 @@ Revision B is built from revision A's netlist after scan stitching, with the cha
      - full die height
      - the same x positions, full die height of B
    * - Utilization
-     - 58.1% (R10)
-     - 63.5% (R11)
+     - 58.5% (R21)
+     - 63.6% (R21)
    * - Clocks, port budgets, resets, scan
      - as above
      - the same constraints

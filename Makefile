@@ -326,10 +326,12 @@ ir-sources: $(B)/eco/eco.def
 	@$(PYTHON) flow/ir_sources.py $< $(B)/eco/sources.toml > /dev/null
 	@sed 1d $(B)/eco/sources.toml | cmp -s - <(sed 1d signoff/santorini_dpd.sources.toml) || \
 	  { echo "ir-sources: signoff/santorini_dpd.sources.toml differs from $(B)/eco/sources.toml"; exit 1; }
+	@echo "ir-sources: signoff/santorini_dpd.sources.toml matches the feed points of $(B)/eco/eco.def: PASS"
 ir-sources-b: $(BB)/eco/eco.def
 	@$(PYTHON) flow/ir_sources.py $< $(BB)/eco/sources.toml > /dev/null
 	@sed 1d $(BB)/eco/sources.toml | cmp -s - <(sed 1d signoff/santorini_dpd_b.sources.toml) || \
 	  { echo "ir-sources: signoff/santorini_dpd_b.sources.toml differs from $(BB)/eco/sources.toml"; exit 1; }
+	@echo "ir-sources: signoff/santorini_dpd_b.sources.toml matches the feed points of $(BB)/eco/eco.def: PASS"
 
 clean_flow:
 	rm -rf $(B) $(BB)

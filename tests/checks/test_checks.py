@@ -250,3 +250,44 @@ def test_excerpt_fails_on_absent_check(tmp_path):
     result = excerpt(tmp_path, "SIGNOFF PASS x: 1 passed\n", ["ir", "clocks"])
     assert result.returncode != 0
     assert "no check named clocks" in result.stderr
+
+
+def gds_bytes(year, x):
+    """A small GDS library of one structure holding one box, dated in `year`, with one corner at `x`."""
+    import struct
+
+    def record(kind, payload=b""):
+        return struct.pack(">HH", 4 + len(payload), kind) + payload
+
+    date = struct.pack(">12H", year, 1, 1, 0, 0, 0, year, 1, 1, 0, 0, 0)
+    points = struct.pack(">10i", 0, 0, x, 0, x, 10, 0, 10, 0, 0)
+    return b"".join([record(0x0002, struct.pack(">H", 600)), record(0x0102, date), record(0x0206, b"LIB\0"),
+                     record(0x0502, date), record(0x0606, b"TOP\0"), record(0x0800), record(0x0D02, b"\0\1"),
+                     record(0x0E02, b"\0\0"), record(0x1003, points), record(0x1100), record(0x0700),
+                     record(0x0400)])
+
+
+def gds_compare(tmp_path, first, second):
+    a, b = tmp_path / "a.gds", tmp_path / "b.gds"
+    a.write_bytes(first)
+    b.write_bytes(second)
+    return subprocess.run(["python3", str(ROOT / "runs" / "gds_compare.py"), str(a), str(b)],
+                          capture_output=True, text=True)
+
+
+def test_gds_compare_leaves_out_dates(tmp_path):
+    result = gds_compare(tmp_path, gds_bytes(2025, 20), gds_bytes(2026, 20))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "2 date records left out, 0 other records differ: PASS" in result.stdout
+
+
+def test_gds_compare_fails_on_moved_shape(tmp_path):
+    result = gds_compare(tmp_path, gds_bytes(2025, 20), gds_bytes(2025, 22))
+    assert result.returncode == 1
+    assert "1 other records differ: FAIL" in result.stdout
+
+
+def test_gds_compare_fails_on_cut_file(tmp_path):
+    result = gds_compare(tmp_path, gds_bytes(2025, 20), gds_bytes(2025, 20)[:-4])
+    assert result.returncode == 1
+    assert "no ENDLIB record" in result.stderr

@@ -240,3 +240,30 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 131,661 synthesized
      - 63.6%
+   * - R21 make -j4 signoff --release from a clean checkout of ff85c2a, revision A
+     - layouts from an empty build folder, project checks, sign-off --release: SIGNOFF PASS
+     - +0.528
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 131,661 synthesized
+     - 58.5%
+   * - R21, revision B
+     - sign-off --release: SIGNOFF PASS
+     - +0.564
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 131,661 synthesized
+     - 63.6%
+   * - R21s serial make views views_b from a clean checkout of ff85c2a
+     - both layouts and views, 1,474 s; DEF, netlists and views equal to R21's, GDS equal but for dates
+     - as R21
+     - as R21
+     - as R21
+     - 0
+     - 0
+     - 131,661 synthesized
+     - 58.5% (A), 63.6% (B)

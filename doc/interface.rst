@@ -210,10 +210,12 @@ An event packet is a header (opcode ``0xE``, count 1) and one data word. Events 
      - Data word
    * - ``0x01``
      - RUN_DONE
-     - the ``STATUS`` register after the run has ended (run-active bit and phase clear)
+     - the ``STATUS`` register after the run has ended (run-active bit and phase clear), bit 11 included
    * - ``0x02``
      - RUN_ABORTED
-     - the ``STATUS`` register after a capture was cut short by a sample reset
+     - the ``STATUS`` register after a capture was cut short by a sample reset, with bit 11 always 0
+
+The data word is stored, bit 11 included, when the event is raised, so it does not change while the event waits.
 
 Registers
 ---------
@@ -326,8 +328,8 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on writes. A w
    * - ``0x1F``
      - ``ID``
      - R
-     - ``0x5344_5031``
-     - block identifier
+     - ``0x5344_5032``
+     - block identifier of release 1.2 (release 1.1 reads ``0x5344_5031`` and has no ``STATUS`` bit 11)
 
 Every other address is unmapped.
 
@@ -354,6 +356,10 @@ Every other address is unmapped.
      - the current or last run's update count was clipped to the aligned window (written when training starts)
    * - 10
      - a lane mantissa saturated in the last run
+   * - 11
+     - coefficient link held off: a beat of the current or last run waited on ``coef_ready``
+
+Bit 11 is set at a rising edge of adapt_clk at which ``coef_valid`` is high and ``coef_ready`` is low, and reads 1 from the next cycle. Beats are offered only during a run (in training, and in phase 4 while the last set leaves), so the bit tells software that the consumer of the coefficient link slowed the run's training. A run clears the bit when its capture starts, at the end of the run's third cycle, counting the cycle in which the start is accepted as the first. The bit therefore shows the last run's value in the first three cycles of a run and reads 0 from the fourth until a beat waits. The end of a run leaves it as it is, so between runs it shows the last run's value. ``adapt_rst_n`` clears it and ``sample_rst_n`` does not change it.
 
 Starting a run
 --------------
@@ -436,3 +442,15 @@ Requests that meet
      - the read returns the value before the run's results are written if its header was taken before the end, otherwise the new value; the order is free within that cycle
    * - ``coef_ready`` held low while a run ends
      - the run stays active in phase 4 until the set has left
+   * - A beat waiting on ``coef_ready`` in the cycle in which a run ends
+     - impossible, because a run ends only after its last set has been accepted and no beat is offered after that. Every wait of the run is in its RUN_DONE word.
+   * - An adapter reset in the middle of a coefficient set
+     - the run, the set and bit 11 are cleared, and ``coef_valid`` is low during the reset. Bit 11 reads 0 after the reset.
+   * - A sample reset that aborts a capture
+     - bit 11 is 0 in ``STATUS`` and in the RUN_ABORTED word, because the run's capture start cleared it and no beat is offered before the run ends
+   * - A start accepted while a RUN_DONE event waits (``pkt_out_tready`` held low)
+     - the waiting event keeps the ended run's word, bit 11 included. ``STATUS`` bit 11 is cleared by the new run's capture start and may be set again by the new run. If the new run also ends before the event has left, the two events merge and the word is the later run's.
+   * - A read of ``STATUS`` in the cycle in which bit 11 changes
+     - the data word carries the register as it stood in the cycle in which the block hands that word to the output buffer of ``pkt_out``, so a change at the edge that ends that cycle shows in the next read
+   * - A write that names ``STATUS``
+     - refused like any write of a read-only register (BAD_ADDRESS, or BUSY during a run when the packet also names a training register), so bit 11 keeps its value

@@ -467,3 +467,27 @@ Revision B
 Revision B is the same block on an outline 6% shorter. The chip's next stepping takes a full-width strip of 6% of the block's height (125.65 um) off the north edge. Revision B keeps revision A's width and south-west corner, and its die height is 2094.12 x 0.94 = 1968.47 um, rounded down to the 5 nm manufacturing grid so that nothing of the block enters the strip. The core keeps A's insets, so it is 2704.8 x 1953.35 um, and the standard cells take about 63% of it less the macros.
 
 Revision B starts from revision A's netlist after scan stitching, so it has A's registers, clock gates and scan chain order. The floorplan script is the same, with the die given. Macros and the west, east and south pins are placed from A's outline and keep A's positions, layers and shapes exactly, and the north pins keep their order and x positions on the lower edge. Every stage after the floorplan (grid, placement, clock tree, routing, ECO and GDS) runs the same scripts as revision A. Its repairs keep revision A's logic: from detailed placement on they may size cells, add buffers and copy gates, but swap no pins and rebuild no cones of logic, so that sign-off's frozen logic item holds revision B's netlist to revision A's. Revision B's final netlist is proved equal to the RTL with scan held off, and sign-off compares it with revision A's final layout (logic, ports and pin order).
+
+Changes after release 1.1
+-------------------------
+
+Release 1.1 is signed off and its base layers are taped out, so a later release changes the metal layers alone and uses the spare cells that both revisions carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Ports and registers
+     - Reason
+   * - 1.2
+     - ``STATUS`` bit 11 (coefficient link held off) is set when a beat waits on ``coef_ready``, is cleared by a run's capture start and is carried in the RUN_DONE word. ``ID`` reads ``0x5344_5032``. The ports, packets, other registers, timing budgets and throughput are unchanged.
+     - Software learns that the consumer north of the block slowed a run's training, which only ``TRAIN_CYCLES`` hints at in release 1.1. The new ID tells the changed block from release 1.1.
+
+The RTL freeze is lifted for release 1.2 alone. The sources in ``rtl/`` and ``tb/`` stay those of release 1.1, so that the build still rebuilds the frozen database from them. The RTL and testbench change is kept as a patch, ``eco/release_1_2.patch``, which the build applies to a copy of the frozen sources.
+
+The flag behind bit 11 is a register clocked by the capture unit's root clock gate (``u_cg_capture``). Its enable (``enable_capture``) is set from the cycle after the start to the end of the run, so the gate is open in every cycle in which the flag can change, at the capture start in the run's third cycle and whenever a beat is offered. The patched RTL asserts this. The flag reaches the packet controller as ``coef_held``. Bit 11 of the RUN_DONE word is a second register, in the packet controller on the ungated adapt_clk, and is loaded with the flag when the event is raised. In the layout both registers are spare flip-flops, the flag one of the capture unit's and the word bit the packet controller's only one, joined by spare gates of the packet controller and nearby units. The long connection from the coefficient link's skid buffer at the north edge to the packet controller is repeated with spare inverters.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 is made in each revision by a script on its frozen routed database.

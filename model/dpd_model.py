@@ -51,8 +51,13 @@ REGISTER_ORDER = (
 
 STATUS_TX_DROPPED = 1 << 6
 STATUS_FB_DROPPED = 1 << 7
+STATUS_ABORTED = 1 << 8
 STATUS_CLIPPED = 1 << 9
 STATUS_OVERFLOW = 1 << 10
+STATUS_LINK_HELD = 1 << 11
+
+# release 1.1 reads 0x5344_5031
+BLOCK_ID = 0x5344_5032
 
 ONE_C = 1 << 17
 HALF_C = 1 << 16
@@ -148,6 +153,7 @@ class RunResult:
         self.overflow = False
         self.sets = 0
         self.status_bits = 0
+        self.link_held = False
         self.coefficient_sets = []
         self.exponent_changes = 0
         self.positive_shifts_pending = 0
@@ -179,6 +185,7 @@ class DpdModel:
             "DISCARDS": 0,
             "SETS": 0,
             "STATUS": 0,
+            "ID": BLOCK_ID,
         }
 
     # state set-up
@@ -478,7 +485,12 @@ class DpdModel:
             return config, "BAD_CONFIG"
         return config, "OK"
 
-    def run(self, tx, fb, regs, tx_dropped=False, fb_dropped=False, record=False):
+    def run(self, tx, fb, regs, tx_dropped=False, fb_dropped=False, link_held=False, record=False):
+        """One run that ends normally.
+
+        link_held tells the model that some beat of the run waited on
+        coef_ready, which only the testbench knows.
+        """
         config, status = self.start(regs)
         result = RunResult(status)
         if status != "OK" or not config["CTRL"] & 1:
@@ -556,8 +568,11 @@ class DpdModel:
             status_bits |= STATUS_CLIPPED
         if result.overflow:
             status_bits |= STATUS_OVERFLOW
+        if link_held:
+            status_bits |= STATUS_LINK_HELD
         result.status_bits = status_bits
-        self.registers = {
+        result.link_held = link_held
+        self.registers.update({
             "DELAY": delay,
             "PEAK": result.peak,
             "TX_POWER": result.tx_power,
@@ -566,7 +581,25 @@ class DpdModel:
             "DISCARDS": min(result.discards, 0xFFFF),
             "SETS": result.sets & 0xFFFF,
             "STATUS": status_bits,
-        }
+        })
+        return result
+
+    def abort(self, regs):
+        """A start whose capture is cut short by a sample reset.
+
+        The fresh factor is written before the capture can end, so a fresh
+        start still takes effect. The result registers keep their values.
+        """
+        config, status = self.start(regs)
+        result = RunResult(status)
+        if status == "OK" and config["CTRL"] & 1:
+            result.started = True
+            if not config["CTRL"] & 2:
+                self.fresh_factor(config["INIT_FACTOR"])
+
+            # the capture start cleared bit 11, and no beat is offered before the end
+            self.registers["STATUS"] = STATUS_ABORTED
+        self.copy_registers(result)
         return result
 
     def copy_registers(self, result):
@@ -580,5 +613,6 @@ class DpdModel:
         result.discards = registers["DISCARDS"]
         result.sets = registers["SETS"]
         result.status_bits = registers["STATUS"]
+        result.link_held = bool(registers["STATUS"] & STATUS_LINK_HELD)
         result.clipped = bool(registers["STATUS"] & STATUS_CLIPPED)
         result.overflow = bool(registers["STATUS"] & STATUS_OVERFLOW)

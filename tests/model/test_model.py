@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases  # noqa: E402
 from dpd_model import (  # noqa: E402
+    BLOCK_ID,
     PROLOGUE_ROW,
     REGISTER_ORDER,
     SAMPLES,
@@ -280,6 +281,72 @@ def test_snapshot_points():
     assert [number for number, _ in result.coefficient_sets] == [0, 1, 2]
     result = DpdModel().run(silent(), silent(), regs(UPDATE_COUNT=8, SNAP_INTERVAL=4))
     assert result.sets == 2
+
+
+# coefficient link held off (STATUS bit 11) and the block identifier
+
+def test_block_id_is_release_1_2():
+    model = DpdModel()
+    assert BLOCK_ID == 0x5344_5032
+    assert model.registers["ID"] == 0x5344_5032
+    model.run(silent(), silent(), regs())
+    assert model.registers["ID"] == 0x5344_5032
+
+
+def test_link_held_sets_bit_11_with_the_other_flags():
+    model = DpdModel()
+    result = model.run(silent(), silent(), regs(DELAY_CFG=(1 << 16) | 900, UPDATE_COUNT=4092), link_held=True)
+    assert result.link_held
+    assert result.status_bits == (1 << 11) | (1 << 9)
+    assert model.registers["STATUS"] == (1 << 11) | (1 << 9)
+    result = model.run(silent(), silent(), regs(DELAY_CFG=(1 << 16) | 900, UPDATE_COUNT=4092))
+    assert not result.link_held
+    assert result.status_bits == 1 << 9
+
+
+def test_next_run_clears_bit_11_and_a_refused_start_keeps_it():
+    model = DpdModel()
+    model.run(silent(), silent(), regs(UPDATE_COUNT=0), link_held=True)
+    refused = model.run(silent(), silent(), regs(CORR_LEN=3))
+    assert refused.status == "BAD_CONFIG"
+    assert refused.status_bits == 1 << 11
+    assert refused.link_held
+    result = model.run(silent(), silent(), regs(UPDATE_COUNT=2, CTRL=3))
+    assert result.status_bits == 0
+    assert model.registers["STATUS"] == 0
+
+
+def test_adapter_reset_clears_bit_11():
+    model = DpdModel()
+    model.run(silent(), silent(), regs(), link_held=True)
+    assert model.registers["STATUS"] == 1 << 11
+    model.reset()
+    assert model.registers["STATUS"] == 0
+    assert model.registers["ID"] == BLOCK_ID
+
+
+def test_aborted_run_word_has_bit_11_clear():
+    model = DpdModel()
+    fb = silent()
+    fb[4] = (1000, 0)
+    first = model.run(silent(), fb, regs(DELAY_CFG=(1 << 16) | 900, UPDATE_COUNT=4092), link_held=True)
+    aborted = model.abort(regs(CTRL=3))
+    assert aborted.started
+    assert aborted.status_bits == 1 << 8
+    assert not aborted.link_held
+    assert aborted.updates == first.updates
+    assert model.registers["STATUS"] == 1 << 8
+    assert model.set_counter == 1
+
+
+def test_aborted_fresh_start_writes_the_factor():
+    model = DpdModel()
+    model.abort(regs(INIT_FACTOR=(3 << 16) | 0x400))
+    assert model.factor_valid
+    assert model.mant_real[5][5] == 0x400
+    assert model.exponent == [3] * TERMS
+    assert model.set_counter == 0
+    assert model.run(silent(), silent(), regs(UPDATE_COUNT=0, CTRL=3)).status == "OK"
 
 
 # against the floating-point RLS

@@ -192,7 +192,7 @@ TIMING_CORNERS := slow fast
 # $(1) is the stage's folder, $(2) its database without the suffix, $(3) the corner
 define corner_timing
 .SECONDARY: $(1)/$(3).spef
-$(1)/$(3).spef $(1)/timing_func_$(3).rpt: $(2).def flow/timing.tcl
+$(1)/$(3).spef $(1)/timing_func_$(3).rpt &: $(2).def flow/timing.tcl
 	@rm -f $(1)/$(3).spef
 	@IN=$(2).odb CORNER=$(3) CORNER_LIBS="$$(CORNER_LIBS_$(3))" SPEF=$(1)/$(3).spef MODE_SDC=$$(MODE_SDC_func) \
 	  REPORT=$(1)/timing_func_$(3).rpt $$(call layout,flow/timing.tcl,$(1)/timing_func_$(3).log)
@@ -333,6 +333,138 @@ ir-sources-b: $(BB)/eco/eco.def
 	  { echo "ir-sources: signoff/santorini_dpd_b.sources.toml differs from $(BB)/eco/sources.toml"; exit 1; }
 	@echo "ir-sources: signoff/santorini_dpd_b.sources.toml matches the feed points of $(BB)/eco/eco.def: PASS"
 
+# release 1.2
+# a metal-only change on each revision's routed base layout, which is release 1.1 and stays as make builds it. The
+# RTL and test change is a patch that make applies to a copy of the frozen sources; the copy is synthesized for the
+# equivalence proof, and eco/metal.tcl makes the change with spare cells. Revision B takes the spare cells that
+# revision A chose, so that both revisions carry one netlist.
+E := build/eco
+ECO_PATCH := eco/release_1_2.patch
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*.py tb/*.sv tb/cells/*)) design.json
+ECO_RTL = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(E)/src/design.json)
+ECO_BENCH = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(E)/src/design.json)
+LIBERTY_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LAYER_TABLE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+.PHONY: eco-sources eco-synth metal metal_b timing_metal timing_metal_b views_eco views_eco_b picture_metal picture_metal_b
+eco-sources: $(E)/src/design.json
+eco-synth: $(E)/synth/synth.v
+metal: $(B)/metal/metal.def
+metal_b: $(BB)/metal/metal.def
+
+$(E)/src.sha: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH) eco/design.py)
+$(E)/src/design.json: $(E)/src.sha
+	@rm -rf $(E)/src && mkdir -p $(E)/src && cp -r rtl tb design.json $(E)/src/
+	@patch -s -p1 -d $(E)/src < $(ECO_PATCH)
+	@$(PYTHON) eco/design.py $@ $(E)/src/
+
+$(E)/synth/inputs.sha: $(E)/src/design.json FORCE
+	$(call stamp,$(E)/src/design.json $(E)/src/rtl/*.sv $(SYNTH_SCRIPT) $(SDC) tools/tools.mk,$(SLOW_LIBS) $(DONT_USE) $(CLOCK_GATE))
+$(E)/synth/synth.v: $(E)/synth/inputs.sha
+	@echo "synthesis, release 1.2"
+	@RTL_FILES="$(ECO_RTL)" $(call synthesize,$(E)/synth)
+
+# $(1) is the revision's build folder, $(2) the spare cells that another revision chose, or nothing
+define metal_stage
+$(1)/metal/taps.sha: $(1)/eco/eco.def FORCE
+	$$(call stamp,$(1)/eco/eco.v eco/taps.py eco/netlist.py,$$(LIBERTY_SLOW))
+$(1)/metal/taps.tcl: $(1)/metal/taps.sha
+	@$$(PYTHON) eco/taps.py $(1)/eco/eco.v $$(LIBERTY_SLOW) --out $$@
+
+$(1)/metal/inputs.sha: $(1)/metal/taps.tcl $(2) FORCE
+	$$(call stamp,$(1)/eco/eco.odb $(1)/metal/taps.tcl eco/metal.tcl flow/read_design.tcl $(2))
+$(1)/metal/metal.def: $(1)/metal/inputs.sha
+	@echo "metal-only change, $(1)"
+	@rm -f $(1)/metal/spares.txt
+	@IN=$(1)/eco/eco.odb TAPS=$(1)/metal/taps.tcl SPARES_IN=$(2) SPARES_OUT=$(1)/metal/spares.txt \
+	  OUT=$(1)/metal/metal.odb $$(call layout,eco/metal.tcl,$(1)/metal/metal.log)
+$(1)/metal/spares.txt: $(1)/metal/metal.def
+	@test -f $$@
+
+$(1)/metal_gds/inputs.sha: $(1)/metal/metal.def FORCE
+	$$(call stamp,$(1)/metal/metal.def flow/gds.py,$$(LEFS) $$(SC_GDS) $$(MACRO_GDS))
+$(1)/metal_gds/$$(TOP).gds: $(1)/metal_gds/inputs.sha
+	@echo "gds, $(1), release 1.2"
+	@$$(KLAYOUT_PYTHON) flow/gds.py $(1)/metal/metal.def $$@ > $(1)/metal_gds/gds.log 2>&1 || { tail -3 $(1)/metal_gds/gds.log; exit 1; }
+
+# slack at the endpoints that the change reaches, on the base layout and on the changed one
+$(1)/metal/paths_base_%.rpt: $(1)/eco/%.spef $(1)/metal/taps.tcl $(1)/metal/spares.txt eco/paths.tcl
+	@IN=$(1)/eco/eco.odb TAPS=$(1)/metal/taps.tcl SPARES=$(1)/metal/spares.txt CORNER_LIBS="$$(CORNER_LIBS_$$*)" \
+	  SPEF=$$< MODE_SDC=$$(MODE_SDC_func) REPORT=$$@ $$(call layout,eco/paths.tcl,$(1)/metal/paths_base_$$*.log)
+$(1)/metal/paths_metal_%.rpt: $(1)/metal/%.spef $(1)/metal/taps.tcl $(1)/metal/spares.txt eco/paths.tcl
+	@IN=$(1)/metal/metal.odb TAPS=$(1)/metal/taps.tcl SPARES=$(1)/metal/spares.txt CORNER_LIBS="$$(CORNER_LIBS_$$*)" \
+	  SPEF=$$< MODE_SDC=$$(MODE_SDC_func) REPORT=$$@ $$(call layout,eco/paths.tcl,$(1)/metal/paths_metal_$$*.log)
+
+# masks that the change touches: every layer below Metal1 must equal release 1.1's
+$(1)/metal_gds/masks.rpt: $(1)/gds/$$(TOP).gds $(1)/metal_gds/$$(TOP).gds checks/mask_layers.py
+	@$$(KLAYOUT_PYTHON) checks/mask_layers.py $(1)/gds/$$(TOP).gds $(1)/metal_gds/$$(TOP).gds --layers $$(LAYER_TABLE) \
+	  --report $$@.new > /dev/null && mv $$@.new $$@ || { cat $$@.new; rm -f $$@.new; exit 1; }
+
+$(1)/metal/metal.png: $(1)/metal/metal.def flow/picture.tcl
+	@DEF=$$< PNG=$$@ WIDTH=800 $$(call view,flow/picture.tcl,$(1)/metal/picture.log)
+endef
+$(eval $(call metal_stage,$(B),))
+$(eval $(call metal_stage,$(BB),$(B)/metal/spares.txt))
+$(foreach folder,$(B) $(BB),$(foreach corner,slow typ fast,\
+  $(eval $(call corner_timing,$(folder)/metal,$(folder)/metal/metal,$(corner)))))
+$(eval $(call revision_views,$(B)/metal,$(B)/metal/metal))
+$(eval $(call revision_views,$(BB)/metal,$(BB)/metal/metal))
+
+metal_timing_reports = $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(1)/metal/timing_$(mode)_$(corner).rpt)) \
+  $(foreach corner,slow typ fast,$(1)/metal/clocks_$(corner).rpt) \
+  $(foreach stage,base metal,$(foreach corner,$(TIMING_CORNERS),$(1)/metal/paths_$(stage)_$(corner).rpt))
+timing_metal: $(call metal_timing_reports,$(B))
+timing_metal_b: $(call metal_timing_reports,$(BB))
+views_eco: $(call view_files,$(B)/metal) $(B)/metal_gds/$(TOP).gds
+views_eco_b: $(call view_files,$(BB)/metal) $(BB)/metal_gds/$(TOP).gds
+picture_metal: $(B)/metal/metal.png
+picture_metal_b: $(BB)/metal/metal.png
+
+# project checks of release 1.2, on the changed layouts and the patched sources
+.PHONY: mask-layers mask-layers-b joins-eco scan-shift-eco scan-shift-eco-b idle-power-eco idle-power-eco-b reset-x-eco
+.PHONY: check_floorplan_eco check_floorplan_eco_b ir-sources-eco ir-sources-eco-b signoff-checks-eco signoff-checks-eco-b
+mask-layers: $(B)/metal_gds/masks.rpt
+	@tail -1 $<
+mask-layers-b: $(BB)/metal_gds/masks.rpt
+	@tail -1 $<
+
+# both revisions join the same pins of the same spare cells to the same nets
+joins-eco: $(B)/metal/metal.def $(BB)/metal/metal.def
+	@cmp -s $(B)/metal/joins.txt $(BB)/metal/joins.txt || \
+	  { diff $(B)/metal/joins.txt $(BB)/metal/joins.txt | head; echo "joins-eco: the revisions' changes differ: FAIL"; exit 1; }
+	@echo "joins-eco: both revisions join the same $$(wc -l < $(B)/metal/joins.txt) pins of the same cells: PASS"
+
+scan-shift-eco: $(B)/metal/metal.def
+	@$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(B)/metal/metal.odb SCAN_DIR=$(C)/scan_eco
+scan-shift-eco-b: $(BB)/metal/metal.def
+	@$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(BB)/metal/metal.odb SCAN_DIR=$(C)/scan_eco_b
+idle-power-eco: $(B)/metal/metal.def $(E)/src/design.json
+	@$(MAKE) --no-print-directory idle-power POWER_DESIGN=$(B)/metal/metal.odb POWER_DIR=$(C)/power_eco \
+	  RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)"
+idle-power-eco-b: $(BB)/metal/metal.def $(E)/src/design.json
+	@$(MAKE) --no-print-directory idle-power POWER_DESIGN=$(BB)/metal/metal.odb POWER_DIR=$(C)/power_eco_b \
+	  RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)"
+reset-x-eco: $(E)/src/design.json
+	@$(MAKE) --no-print-directory reset-x RESET_X_DIR=$(C)/reset_x_eco RTL_FILES="$(ECO_RTL)"
+check_floorplan_eco: $(B)/metal/metal.def
+	$(PYTHON) flow/check_floorplan.py --final $<
+check_floorplan_eco_b: $(BB)/metal/metal.def $(B)/metal/metal.def
+	$(PYTHON) flow/check_floorplan.py --final --utilization 0.64 --plan-die $(PLAN_DIE) $(BB)/metal/metal.def
+	$(PYTHON) checks/compare_revisions.py --report $(BB)/metal/revisions.rpt $(B)/metal/metal.def $(BB)/metal/metal.def
+ir-sources-eco: $(B)/metal/metal.def
+	@$(PYTHON) flow/ir_sources.py $< $(B)/metal/sources.toml > /dev/null
+	@sed 1d $(B)/metal/sources.toml | cmp -s - <(sed 1d signoff/santorini_dpd.sources.toml) || \
+	  { echo "ir-sources: signoff/santorini_dpd.sources.toml differs from $(B)/metal/sources.toml"; exit 1; }
+	@echo "ir-sources: signoff/santorini_dpd.sources.toml matches the feed points of $<: PASS"
+ir-sources-eco-b: $(BB)/metal/metal.def
+	@$(PYTHON) flow/ir_sources.py $< $(BB)/metal/sources.toml > /dev/null
+	@sed 1d $(BB)/metal/sources.toml | cmp -s - <(sed 1d signoff/santorini_dpd_b.sources.toml) || \
+	  { echo "ir-sources: signoff/santorini_dpd_b.sources.toml differs from $(BB)/metal/sources.toml"; exit 1; }
+	@echo "ir-sources: signoff/santorini_dpd_b.sources.toml matches the feed points of $<: PASS"
+signoff-checks-eco: check_floorplan_eco ir-sources-eco scan-shift-eco reset-x-eco idle-power-eco mask-layers joins-eco
+signoff-checks-eco-b: check_floorplan_eco_b ir-sources-eco-b scan-shift-eco-b idle-power-eco-b mask-layers-b
+
 clean_flow:
 	rm -rf $(B) $(BB)
 
@@ -343,7 +475,7 @@ include tools/checks.mk
 include tools/equivalence.mk
 
 .PHONY: check_floorplan check_floorplan_final check_floorplan_b check_revisions_floorplan ir-sources ir-sources-b
-.PHONY: test bench signoff signoff-a signoff-b signoff-checks signoff-checks-b
+.PHONY: test bench signoff signoff-base signoff-a signoff-b signoff-checks signoff-checks-b
 
 test:
 	python3 -m pytest -q tests/model tests/checks
@@ -362,22 +494,30 @@ signoff-checks-b: check_floorplan_b ir-sources-b scan-shift-b idle-power-b
 # (two at a time, each on 2 to 4 threads) while the sign-off command judges revision A and then revision B on
 # SIGNOFF_CORES cores; this holds with or without -j. The target fails if either revision or any check fails;
 # SIGNOFF OPEN exits 0 and is no sign-off, so the command's last lines are printed for each revision.
+# make signoff judges the current release, 1.2, and make signoff-base release 1.1 on the base layouts.
+# $(1) names the checks of revision A, $(2) those of revision B, $(3) the two configurations
 SIGNOFF_LOG := build/signoff-target
-signoff: views views_b
-	@mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); \
-	( $(MAKE) --no-print-directory -j2 signoff-checks signoff-checks-b > $(SIGNOFF_LOG)/checks.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOG)/checks.status ) & \
-	status=0; \
-	for name in santorini_dpd santorini_dpd_b; do \
-	  $(call signoff_run,$$name) > $(SIGNOFF_LOG)/$$name.log 2>&1 || status=1; \
-	  echo "signoff $$name: $$(tail -1 $(SIGNOFF_LOG)/$$name.log) ($$(( $$(date +%s) - start )) s)"; \
-	  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/$$name.log || status=1; \
-	done; \
-	wait; checks=$$(cat $(SIGNOFF_LOG)/checks.status 2>/dev/null || echo 1); \
-	grep -E '^(scan-shift|reset-x|idle-power|utilization|ir-sources|check_floorplan|make)' $(SIGNOFF_LOG)/checks.log; \
-	echo "project checks: exit $$checks ($(SIGNOFF_LOG)/checks.log)"; \
-	echo "make signoff: $$(( $$(date +%s) - start )) s after the layouts"; \
-	[ $$checks -eq 0 ] && [ $$status -eq 0 ]
+define signoff_both
+@mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); \
+( $(MAKE) --no-print-directory -j2 $(1) $(2) > $(SIGNOFF_LOG)/checks.log 2>&1; \
+  echo $$? > $(SIGNOFF_LOG)/checks.status ) & \
+status=0; \
+for name in $(3); do \
+  $(call signoff_run,$$name) > $(SIGNOFF_LOG)/$$name.log 2>&1 || status=1; \
+  echo "signoff $$name: $$(tail -1 $(SIGNOFF_LOG)/$$name.log) ($$(( $$(date +%s) - start )) s)"; \
+  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/$$name.log || status=1; \
+done; \
+wait; checks=$$(cat $(SIGNOFF_LOG)/checks.status 2>/dev/null || echo 1); \
+grep -E '^(scan-shift|reset-x|idle-power|utilization|ir-sources|check_floorplan|mask-layers|joins-eco|make)' \
+  $(SIGNOFF_LOG)/checks.log; \
+echo "project checks: exit $$checks ($(SIGNOFF_LOG)/checks.log)"; \
+echo "make signoff: $$(( $$(date +%s) - start )) s after the layouts"; \
+[ $$checks -eq 0 ] && [ $$status -eq 0 ]
+endef
+signoff: views_eco views_eco_b
+	$(call signoff_both,signoff-checks-eco,signoff-checks-eco-b,santorini_dpd_eco santorini_dpd_b_eco)
+signoff-base: views views_b
+	$(call signoff_both,signoff-checks,signoff-checks-b,santorini_dpd santorini_dpd_b)
 signoff-a: views signoff-checks
 	$(call signoff_run,santorini_dpd)
 signoff-b: views_b signoff-checks-b

@@ -490,4 +490,36 @@ The flag behind bit 11 is a register clocked by the capture unit's root clock ga
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-Release 1.2 is made in each revision by a script on its frozen routed database.
+Release 1.2 is made in each revision by a script on its frozen routed database. The base is the final layout of release 1.1, which make still builds from the frozen sources and which equals the signed-off one (same SHA-256 of DEF and netlist as in R21). Nothing is placed, moved, resized or removed, and fill stays: spare cells take the new logic, only pins are joined, and the nets whose pins change are routed again. The base layers are therefore those of release 1.1, and only metal and via masks are ordered again.
+
+The synthesized nets carry no RTL names, so ``eco/taps.py`` finds the nets that the change joins by their function. It simulates the fan-in of the output buffer's data and of the coefficient link's skid buffer over 4,096 random states of the registers and ports, which keep their RTL names, and takes the nets that equal the function the RTL gives. These are the three word bits into the output buffer (bits 0, 1 and 11, the data pins of ``u_pktctl.u_out_buffer.skid_data``), the select of a RUN_DONE body, the select of a response word read from ``STATUS``, the select of a response word read from ``ID`` and its complement, and the complement of a waiting beat, which the link's skid buffer already forms for its clock gates. A net that is missing stops the script.
+
+The logic is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - New signal
+     - Logic
+     - Spare cells
+   * - flag
+     - a flip-flop on the capture unit's gated clock, next state (flag or wait) and not capture start, reset by the adapter reset
+     - one flip-flop, an inverter and an AOI21 of the capture unit
+   * - wait at the flag
+     - the complement of a waiting beat, carried from the link's skid buffer at the north edge through two strong inverters
+     - two ``sg13g2_inv_4`` of the rotation-parameter unit
+   * - RUN_DONE bit 11
+     - a flip-flop on the ungated adapt_clk that takes the flag when ``event_done`` is high and holds otherwise
+     - the packet controller's flip-flop and multiplexer
+   * - word bit 11
+     - the old bit, or the flag in a ``STATUS`` read, or the stored bit in a RUN_DONE body
+     - an AOI22, an inverter and a NAND2
+   * - word bits 0 and 1
+     - bit 0 cleared and bit 1 set in a response word read from ``ID``
+     - an inverter and a NOR2, an inverter and a NAND2
+
+``eco/metal.tcl`` takes for each cell the nearest free spare of its kind to the pins that it joins, where the drivers and loads of those pins lie. A flip-flop is taken from the unit whose clock it needs, and its reset pin joins the adapter reset net of the nearest register on that net. Revision A chooses, and revision B takes the same cells by name, so that both revisions carry one netlist; the list of joined pins of both revisions must be equal (``make joins-eco``). The nets whose pins change lose their wires and are routed again by incremental global and detailed routing. New routes stay on Metal1 to Metal4: six nets that the change must route again run partly on Metal4 in release 1.1, so Metal4 and Via3 change in any case, and Via4, Metal5 and the top metals are held. The script stops if a cell was added, moved or resized.
+
+The spare flip-flops that the change uses stay outside the scan chains, with their scan inputs tied low. Their stuck-at faults are not covered by scan. Joining a chain would need a metal change of three nets in each revision and a new chain length for the test program, for two registers out of 13,532.
+
+Both revisions are judged by their own sign-off configurations (``signoff/santorini_dpd_eco.toml`` and ``signoff/santorini_dpd_b_eco.toml``). Their ``[frozen]`` table starts from the base's final layout and keeps the base layers, ports, pins, pin order and outline. The equivalence check proves the changed netlist against the patched RTL's synthesis, and the RTL check against the patched RTL. ``checks/mask_layers.py`` compares each revision's new GDS with its release 1.1 GDS layer by layer and fails when any layer below Metal1 differs.

@@ -47,7 +47,9 @@ def main():
     transmit = "u_pktctl.u_packet_tx"
     skid = "u_pktctl.u_out_buffer.skid_data"
     data = {bit: net.register(f"{skid}[{bit}]", "D") for bit in (0, 1, 11)}
-    order = net.cone([net.register(f"{skid}[{bit}]", "D") for bit in range(32)])
+    sources = [net.register(f"{transmit}.{name}[{bit}]") for name in ("desc_address", "index") for bit in range(5)]
+    sources += [net.register(f"{transmit}.in_body")] + [net.register(f"{transmit}.kind[{bit}]") for bit in range(2)]
+    order = net.cone([net.register(f"{skid}[{bit}]", "D") for bit in range(32)] + sources)
     values = net.simulate(order, SAMPLES)
     for bit, name in data.items():
         lines.append(f"# word bit {bit} into the output buffer: the data pin of {skid}[{bit}]")
@@ -63,7 +65,8 @@ def main():
 
     # coefficient link: a beat that waits, from the link's skid buffer
     link = "u_rotparam.u_coef_out.u_coef_skid"
-    order = net.cone([net.register(f"{link}.{name}", "D") for name in ("skid_valid", "in_ready", "out_valid")])
+    order = net.cone([net.register(f"{link}.{name}", "D") for name in ("skid_valid", "in_ready", "out_valid")]
+                     + [net.register(f"{link}.out_valid")])
     values = net.simulate(order, SAMPLES, seed=2)
     if "coef_ready" not in values:
         missing.append("link_wait_n: coef_ready is not in the fan-in of the link's skid buffer")

@@ -291,3 +291,106 @@ def test_gds_compare_fails_on_cut_file(tmp_path):
     result = gds_compare(tmp_path, gds_bytes(2025, 20), gds_bytes(2025, 20)[:-4])
     assert result.returncode == 1
     assert "no ENDLIB record" in result.stderr
+
+
+MASK_LAYOUTS = '''
+import sys
+import klayout.db as db
+
+def build(path, extra):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("TOP")
+    inverter = layout.create_cell("INV")
+    inverter.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 400, 800))
+    inverter.shapes(layout.layer(8, 0)).insert(db.Box(50, 50, 350, 750))
+    via = layout.create_cell("VIA1")
+    via.shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 190, 190))
+    top.insert(db.CellInstArray(inverter.cell_index(), db.Trans(0, 0)))
+    top.shapes(layout.layer(10, 0)).insert(db.Box(0, 0, 5000, 200))
+    if extra == "wire":
+        top.shapes(layout.layer(10, 0)).insert(db.Box(0, 1000, 5000, 1200))
+        top.insert(db.CellInstArray(via.cell_index(), db.Trans(100, 1000)))
+    elif extra == "active":
+        top.shapes(layout.layer(1, 0)).insert(db.Box(2000, 0, 2400, 800))
+    elif extra == "cell":
+        top.insert(db.CellInstArray(inverter.cell_index(), db.Trans(3000, 0)))
+    layout.write(path)
+
+build(sys.argv[1], "")
+build(sys.argv[2], sys.argv[3])
+'''
+
+
+def mask_layers(tmp_path, extra, base=None):
+    python = os.environ.get("PYTHON_EXE")
+    assert python, "PYTHON_EXE must name a Python with the klayout module"
+    script = tmp_path / "layouts.py"
+    script.write_text(MASK_LAYOUTS)
+    first, second = tmp_path / "base.gds", tmp_path / "changed.gds"
+    subprocess.run([python, str(script), str(first), str(second), extra], check=True)
+    lyp = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.tech" / "klayout" / "tech" / "sg13g2.lyp"
+    return subprocess.run([python, str(ROOT / "checks" / "mask_layers.py"), str(base or first), str(second),
+                           "--layers", str(lyp)], capture_output=True, text=True)
+
+
+@pytest.mark.skipif(not os.environ.get("PDK_ROOT"), reason="needs the PDK's layer table")
+def test_mask_layers_lists_metal_and_via_changes(tmp_path):
+    result = mask_layers(tmp_path, "wire")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "masks Via1 Metal2" in result.stdout
+    assert "0 below Metal1 or outside the stack, 0 other differences: PASS" in result.stdout
+
+
+@pytest.mark.skipif(not os.environ.get("PDK_ROOT"), reason="needs the PDK's layer table")
+@pytest.mark.parametrize("extra", ["active", "cell"])
+def test_mask_layers_fails_on_a_base_layer_change(tmp_path, extra):
+    result = mask_layers(tmp_path, extra)
+    assert result.returncode == 1
+    assert "Activ.drawing" in result.stdout and "BELOW METAL1" in result.stdout
+    assert result.stdout.rstrip().endswith("FAIL")
+
+
+@pytest.mark.skipif(not os.environ.get("PDK_ROOT"), reason="needs the PDK's layer table")
+def test_mask_layers_fails_on_missing_file(tmp_path):
+    result = mask_layers(tmp_path, "", base=tmp_path / "none.gds")
+    assert result.returncode == 1
+    assert "mask-layers:" in result.stderr
+
+
+LIBERTY = '''library (cells) {
+  cell (inv) { pin (A) { direction : "input"; } pin (Y) { direction : "output"; function : "!(A)"; } }
+  cell (nand2) { pin (A) { direction : "input"; } pin (B) { direction : "input"; }
+    pin (Y) { direction : "output"; function : "!(A*B)"; } }
+  cell (flop) { ff (IQ, IQN) { clocked_on : "CLK"; next_state : "D"; }
+    pin (CLK) { direction : "input"; } pin (D) { direction : "input"; }
+    pin (Q) { direction : "output"; function : "IQ"; } }
+}
+'''
+
+
+def taps_netlist(path):
+    registers = [f"u_pktctl.u_packet_tx.desc_address[{bit}]" for bit in range(5)]
+    registers += [f"u_pktctl.u_packet_tx.index[{bit}]" for bit in range(5)]
+    registers += ["u_pktctl.u_packet_tx.in_body", "u_pktctl.u_packet_tx.kind[0]", "u_pktctl.u_packet_tx.kind[1]"]
+    registers += [f"u_rotparam.u_coef_out.u_coef_skid.{name}" for name in ("skid_valid", "in_ready", "out_valid")]
+    lines = ["module top(clk, coef_ready);", "  input clk;", "  input coef_ready;"]
+    for number, name in enumerate(registers):
+        lines.append(f"  flop \\{name}$_DFF_ (.CLK(clk), .D(q{number}), .Q(q{number}));")
+    # the data of every output buffer bit is the body flag, so that no decode of the read address exists
+    for bit in range(32):
+        lines.append(f"  nand2 g{bit} (.A(q10), .B(q11), .Y(n{bit}));")
+        lines.append(f"  flop \\u_pktctl.u_out_buffer.skid_data[{bit}]$_DFFE_ (.CLK(clk), .D(n{bit}), .Q(s{bit}));")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def test_taps_fails_when_a_function_has_no_net(tmp_path):
+    netlist, liberty = tmp_path / "net.v", tmp_path / "cells.lib"
+    taps_netlist(netlist)
+    liberty.write_text(LIBERTY)
+    result = subprocess.run(["python3", str(ROOT / "eco" / "taps.py"), str(netlist), str(liberty), "--out",
+                             str(tmp_path / "taps.tcl")], capture_output=True, text=True)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "status_read: no net is a response word read from STATUS" in result.stderr
+    assert not (tmp_path / "taps.tcl").exists()

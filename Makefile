@@ -279,11 +279,16 @@ views_b: $(call view_files,$(BB)) gds_b
 # committed views
 # the abstract and the Liberty views are kept under views/, and sign-off holds them to the ones that it rebuilds
 commit_views = mkdir -p $(2) && cp $(1)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(TOP)_$(corner).lib) $(2)/
-.PHONY: update_views update_views_b
+# release 1.2's views stand in views/a and views/b, and release 1.1's under views/release_1_1
+.PHONY: update_views update_views_b update_views_eco update_views_eco_b
 update_views: $(call view_files,$(B))
-	@$(call commit_views,$(B),views/a)
+	@$(call commit_views,$(B),views/release_1_1/a)
 update_views_b: $(call view_files,$(BB))
-	@$(call commit_views,$(BB),views/b)
+	@$(call commit_views,$(BB),views/release_1_1/b)
+update_views_eco: $(call view_files,$(B)/metal)
+	@$(call commit_views,$(B)/metal,views/a)
+update_views_eco_b: $(call view_files,$(BB)/metal)
+	@$(call commit_views,$(BB)/metal,views/b)
 
 # pictures
 picture: $(B)/place/placed.png $(B)/eco/eco.png

@@ -9,9 +9,9 @@ gds = "build/flow/gds/santorini_dpd.gds"
 
 # hand-off views, committed for integration
 [[rebuilt]]
-committed = "views/a/*.lef"
+committed = "views/release_1_1/a/*.lef"
 built = "build/flow/views/*.lef"
 
 [[rebuilt]]
-committed = "views/a/*.lib"
+committed = "views/release_1_1/a/*.lib"
 built = "build/flow/views/*.lib"

@@ -20,9 +20,9 @@ reason = "revision B keeps revision A's netlist, scan chains and pin order, and 
 
 # hand-off views, committed for integration
 [[rebuilt]]
-committed = "views/b/*.lef"
+committed = "views/release_1_1/b/*.lef"
 built = "build/flow_b/views/*.lef"
 
 [[rebuilt]]
-committed = "views/b/*.lib"
+committed = "views/release_1_1/b/*.lib"
 built = "build/flow_b/views/*.lib"

@@ -137,3 +137,108 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - The factor is rounded stochastically with a specified pseudo-random dither, so sub-LSB growth is kept on average and the model matches the RTL.
      - model convergence run; every coefficient set of the testbench against the model
+
+Release 1.2 change review
+-------------------------
+
+The change of release 1.2 (``STATUS`` bit 11 and the new ID) and its metal-only ECO plan were reviewed from the specification and the plan alone, by working cases through them cycle by cycle. Rows CR-1 to CR-18 give the findings. Where a finding proposed a change in release 1.1's behaviour, it is declined with its reason, because release 1.2 changes nothing but the bit and the ID. The testbench runs are those of the patched testbench. R22 is the ECO's layout runs and R22e the sign-off command's equivalence run on revision A's changed netlist (see the run table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - CR-1
+     - If ``coef_ready`` were taken in a flip-flop, a wait could show a cycle late, and a net formed from the registered ready could report a wait where the ports show none.
+     - high
+     - No fix needed. The link's skid buffer takes ``coef_ready`` without a register, and the tapped net is the complement of ``coef_valid`` and not ``coef_ready``, found by function. The interface now also gives the latency at the ports.
+     - ``eco/taps.py`` function match; equivalence of the changed netlist with the patched RTL (R22e); the testbench's own copy of the flag, judged in every run (the mutant that sets the bit without ``coef_ready`` fails nine runs)
+   * - CR-2
+     - A sample reset early in a run might suppress the capture start, leaving the previous run's bit 11 in ``STATUS`` while RUN_ABORTED carries 0.
+     - high
+     - No fix needed. The run controller passes through its launch state in every accepted run, so the capture start pulse comes in the run's third cycle whatever the sample reset does, and the capture gate is open then.
+     - ``reset_sample`` and ``reset_sweep`` runs (bit 11 is 0 in ``STATUS`` and RUN_ABORTED after a run that set it); the gate assertion in every run
+   * - CR-3
+     - The flag relies on the capture unit's clock enable staying open to the end of the run, including phase 4 with ``coef_ready`` held low.
+     - high
+     - Kept. ``enable_capture`` is set by the accepted start and cleared only when the run ends, so the gate is open from the second cycle to the end. The patched RTL asserts it wherever the flag can change. The packet controller's only ungated spare flip-flop holds the RUN_DONE bit, and the rotation-parameter unit's gate is closed at the capture start, which would need a third flip-flop for the RUN_ABORTED word.
+     - gate assertion in every run (seen failing on two bad inputs); ``backpressure`` and ``model`` runs with ``coef_ready`` held low at snapshot points and at the last set
+   * - CR-4
+     - A start accepted while a RUN_DONE waits behind a full output buffer can let the next run's RUN_DONE merge into it, so the first run's word is lost.
+     - high
+     - Declined as a change: it is release 1.1's event rule, and holding requests while an event waits would change release 1.1's behaviour. The interface now states the consequence and the exact merge window.
+     - ``packets`` run (runs B and C: one RUN_DONE with the later run's word)
+   * - CR-5
+     - The long connection is chosen by nearness and has no stated timing criterion in either revision.
+     - high
+     - Every endpoint of the change is timed before and after at the slow and fast corners in both revisions, and the sign-off slack check judges the whole design. Revision B keeps revision A's cells so that the netlists are one.
+     - ``paths_*`` reports of R22 (least setup slack of a new path 1.700 ns in A and 0.725 ns in B at the slow corner); the sign-off slack check
+   * - CR-6
+     - Release 1.1's scan patterns fail on release 1.2 parts, and the two unscanned flip-flops are unknown sources at capture.
+     - high
+     - The plan now says that the patterns must be generated again from each revision's changed netlist, with the two flip-flops as unknown sources.
+     - ``make scan-shift-eco`` and ``scan-shift-eco-b`` (R22, every chain shifts)
+   * - CR-7
+     - The set and clear cycles are stated in internal events that the ports do not show.
+     - high
+     - The interface now gives the earliest STATUS word at ``pkt_out`` that can show a wait. The testbench judges each STATUS word over the cycles in which it can have been formed.
+     - every run's STATUS check; ``packets`` run (the first word showing the wait is accepted two edges after the wait)
+   * - CR-8
+     - The RUN_DONE bit loads on every ``event_done``, so a body sent after its header was held could mix two runs.
+     - medium
+     - It loads exactly as release 1.1's other bits of the stored word do, so all bits of the word come from the same run.
+     - equivalence of the changed netlist with the patched RTL (R22e); ``packets`` run
+   * - CR-9
+     - The tap list leaves out three nets, and random matching could take a wrong net for a rarely active select.
+     - medium
+     - The capture start and ``event_done`` are register outputs found by name, and the reset net is found on the packet controller's reset tree. A wrong net would fail the equivalence proof.
+     - equivalence (R22e); ``test_taps_fails_when_a_function_has_no_net``
+   * - CR-10
+     - A spare flip-flop of the capture unit might be on the sample clock or the sample reset.
+     - medium
+     - Spare flip-flops of the capture unit take the output of ``u_cg_capture`` on adapt_clk, and the flag's reset is taken from the adapter reset tree.
+     - equivalence and RTL checks compare each register's clock and reset (R22e)
+   * - CR-11
+     - Rerouting whole nets could change Via4 and Metal5 unseen, conflict with fill, and need antenna repair.
+     - medium
+     - ``checks/mask_layers.py`` compares every layer. Fill is the filler cells, which stay. The antenna check runs on the changed layout.
+     - ``make mask-layers`` (7 layers differ, Via4 and Metal5 not among them, R22); antenna check 0 in both revisions (R22)
+   * - CR-12
+     - Equal lists of joined pins may be fragile in revision B, whose repairs differ.
+     - medium
+     - Revision B takes revision A's spare cells by name, and the change joins only pins that both revisions have.
+     - ``make joins-eco`` (46 pins equal, seen failing on a changed list, R22)
+   * - CR-13
+     - "Slowed the run's training" is wrong for a wait on the last set only.
+     - medium
+     - The interface and the change list now say that the consumer slowed the run.
+     - document change
+   * - CR-14
+     - "When its capture starts" could mean the sample side's start.
+     - medium
+     - The interface gives the cycle: the end of the run's third cycle, counting the cycle of the accepted start as the first.
+     - ``reset_sample`` run (a STATUS read in the capture shows 0)
+   * - CR-15
+     - The order of a pending RUN_DONE and RUN_ABORTED is unspecified.
+     - medium
+     - The interface now states that RUN_DONE goes first, as in release 1.1.
+     - not tested directly
+   * - CR-16
+     - The change list says the packets are unchanged, though the event words gain bit 11.
+     - low
+     - The change list now says that the packet formats are unchanged and the event words carry bit 11.
+     - document change
+   * - CR-17
+     - The row on a write naming ``STATUS`` leaves out a start in the same packet.
+     - low
+     - Such a packet is refused whole, so the start does not happen.
+     - ``packets`` run tests a write of ``STATUS`` alone and with ``DELAY_CFG``; a packet with ``CTRL`` and ``STATUS`` is not tested
+   * - CR-18
+     - The bits of a ``STATUS`` word might be sampled in different cycles.
+     - low
+     - Every bit of the word is read from registers in one cycle, through the same read path.
+     - equivalence (R22e)

@@ -200,7 +200,7 @@ A request is checked at its last word. It is dropped, counted in ``BAD_PACKETS``
 
 The checks are made in this order: the marker (BAD_FRAME), the opcode (BAD_OPCODE, whatever the count and length), the count and length (BAD_FRAME), then BUSY, BAD_ADDRESS, NOT_READY, NO_FACTOR and BAD_CONFIG. So a packet that is both too long and busy is answered BAD_FRAME, and a write of ``STATUS`` and ``DELAY_CFG`` during a run is answered BUSY. Only BAD_FRAME and BAD_OPCODE packets are counted in ``BAD_PACKETS``. Requests are taken one at a time: a request is checked one or two cycles after its last word, and the next one is not checked while a response is still leaving.
 
-An event packet is a header (opcode ``0xE``, count 1) and one data word. Events are sent only between packets, and a pending event goes ahead of a pending response at a packet boundary. At most one event of each code is pending, and a second one of the same code before the first has left is merged into it (its data word is the later one).
+An event packet is a header (opcode ``0xE``, count 1) and one data word. Events are sent only between packets, and a pending event goes ahead of a pending response at a packet boundary. At most one event of each code is pending, and a second one of the same code is merged into the first while the first still waits in the block, before its data word has been handed to the two-word output buffer of ``pkt_out`` (its data word is then the later one). When a RUN_DONE and a RUN_ABORTED event are both pending, RUN_DONE goes first.
 
 .. list-table:: Events
    :header-rows: 1
@@ -359,7 +359,7 @@ Every other address is unmapped.
    * - 11
      - coefficient link held off: a beat of the current or last run waited on ``coef_ready``
 
-Bit 11 is set at a rising edge of adapt_clk at which ``coef_valid`` is high and ``coef_ready`` is low, and reads 1 from the next cycle. Beats are offered only during a run (in training, and in phase 4 while the last set leaves), so the bit tells software that the consumer of the coefficient link slowed the run's training. A run clears the bit when its capture starts, at the end of the run's third cycle, counting the cycle in which the start is accepted as the first. The bit therefore shows the last run's value in the first three cycles of a run and reads 0 from the fourth until a beat waits. The end of a run leaves it as it is, so between runs it shows the last run's value. ``adapt_rst_n`` clears it and ``sample_rst_n`` does not change it.
+Bit 11 is set at a rising edge of adapt_clk at which ``coef_valid`` is high and ``coef_ready`` is low, and reads 1 from the next cycle. Beats are offered only during a run (in training, and in phase 4 while the last set leaves), so the bit tells software that the consumer of the coefficient link slowed the run, in training or while its last set left. A run clears the bit when its capture starts, at the end of the run's third cycle, counting the cycle in which the start is accepted as the first. The bit therefore shows the last run's value in the first three cycles of a run and reads 0 from the fourth until a beat waits. The end of a run leaves it as it is, so between runs it shows the last run's value. ``adapt_rst_n`` clears it and ``sample_rst_n`` does not change it. These cycles are those of the block's registers. At the ports, the first STATUS data word that can show a wait is the one accepted on ``pkt_out`` at the second adapt_clk edge after the edge at which the beat waited.
 
 Starting a run
 --------------
@@ -449,7 +449,7 @@ Requests that meet
    * - A sample reset that aborts a capture
      - bit 11 is 0 in ``STATUS`` and in the RUN_ABORTED word, because the run's capture start cleared it and no beat is offered before the run ends
    * - A start accepted while a RUN_DONE event waits (``pkt_out_tready`` held low)
-     - the waiting event keeps the ended run's word, bit 11 included. ``STATUS`` bit 11 is cleared by the new run's capture start and may be set again by the new run. If the new run also ends before the event has left, the two events merge and the word is the later run's.
+     - the waiting event keeps the ended run's word, bit 11 included. ``STATUS`` bit 11 is cleared by the new run's capture start and may be set again by the new run. If the new run also ends while the first event still waits in the block (the output buffer is full), the two events merge and the word is the later run's, so the first run's word is lost and the start's response follows the merged event. This is the event rule of release 1.1, which release 1.2 keeps.
    * - A read of ``STATUS`` in the cycle in which bit 11 changes
      - the data word carries the register as it stood in the cycle in which the block hands that word to the output buffer of ``pkt_out``, so a change at the edge that ends that cycle shows in the next read
    * - A write that names ``STATUS``

@@ -480,8 +480,8 @@ Release 1.1 is signed off and its base layers are taped out, so a later release 
      - Ports and registers
      - Reason
    * - 1.2
-     - ``STATUS`` bit 11 (coefficient link held off) is set when a beat waits on ``coef_ready``, is cleared by a run's capture start and is carried in the RUN_DONE word. ``ID`` reads ``0x5344_5032``. The ports, packets, other registers, timing budgets and throughput are unchanged.
-     - Software learns that the consumer north of the block slowed a run's training, which only ``TRAIN_CYCLES`` hints at in release 1.1. The new ID tells the changed block from release 1.1.
+     - ``STATUS`` bit 11 (coefficient link held off) is set when a beat waits on ``coef_ready``, is cleared by a run's capture start and is carried in the RUN_DONE word. ``ID`` reads ``0x5344_5032``. The ports, packet formats, other registers, timing budgets and throughput are unchanged, and the RUN_DONE and RUN_ABORTED words carry bit 11 as part of ``STATUS`` (always 0 in RUN_ABORTED).
+     - Software learns that the consumer north of the block slowed a run, which only ``TRAIN_CYCLES`` hints at in release 1.1. The new ID tells the changed block from release 1.1.
 
 The RTL freeze is lifted for release 1.2 alone. The sources in ``rtl/`` and ``tb/`` stay those of release 1.1, so that the build still rebuilds the frozen database from them. The RTL and testbench change is kept as a patch, ``eco/release_1_2.patch``, which the build applies to a copy of the frozen sources.
 
@@ -520,6 +520,6 @@ The logic is then:
 
 ``eco/metal.tcl`` takes for each cell the nearest free spare of its kind to the pins that it joins, where the drivers and loads of those pins lie. A flip-flop is taken from the unit whose clock it needs, and its reset pin joins the adapter reset net of the nearest register on that net. Revision A chooses, and revision B takes the same cells by name, so that both revisions carry one netlist; the list of joined pins of both revisions must be equal (``make joins-eco``). The nets whose pins change lose their wires and are routed again by incremental global and detailed routing. New routes stay on Metal1 to Metal4: six nets that the change must route again run partly on Metal4 in release 1.1, so Metal4 and Via3 change in any case, and Via4, Metal5 and the top metals are held. The script stops if a cell was added, moved or resized.
 
-The spare flip-flops that the change uses stay outside the scan chains, with their scan inputs tied low. Their stuck-at faults are not covered by scan. Joining a chain would need a metal change of three nets in each revision and a new chain length for the test program, for two registers out of 13,532.
+The spare flip-flops that the change uses stay outside the scan chains, with their scan inputs tied low. Their stuck-at faults are not covered by scan, and in a capture cycle they are sources of unknown values for the pattern generator. Joining a chain would need a metal change of three nets in each revision and a new chain length for the test program, for two registers out of 13,532. The logic in front of the output buffer's bits 0, 1 and 11 changes, so the scan patterns of release 1.1 do not apply to release 1.2 parts and must be generated again from each revision's changed netlist.
 
 Both revisions are judged by their own sign-off configurations (``signoff/santorini_dpd_eco.toml`` and ``signoff/santorini_dpd_b_eco.toml``). Their ``[frozen]`` table starts from the base's final layout and keeps the base layers, ports, pins, pin order and outline. The equivalence check proves the changed netlist against the patched RTL's synthesis, and the RTL check against the patched RTL. ``checks/mask_layers.py`` compares each revision's new GDS with its release 1.1 GDS layer by layer and fails when any layer below Metal1 differs.

@@ -166,7 +166,7 @@ The change of release 1.2 (``STATUS`` bit 11 and the new ID) and its metal-only 
      - The flag relies on the capture unit's clock enable staying open to the end of the run, including phase 4 with ``coef_ready`` held low.
      - high
      - Kept. ``enable_capture`` is set by the accepted start and cleared only when the run ends, so the gate is open from the second cycle to the end. The patched RTL asserts it wherever the flag can change. The packet controller's only ungated spare flip-flop holds the RUN_DONE bit, and the rotation-parameter unit's gate is closed at the capture start, which would need a third flip-flop for the RUN_ABORTED word.
-     - gate assertion in every run (seen failing on two bad inputs); ``backpressure`` and ``model`` runs with ``coef_ready`` held low at snapshot points and at the last set
+     - gate assertion in every run (seen failing on two bad inputs); ``backpressure`` and ``model`` runs, which hold ``coef_ready`` low during training; a wait held through the end of training is not tested on its own
    * - CR-4
      - A start accepted while a RUN_DONE waits behind a full output buffer can let the next run's RUN_DONE merge into it, so the first run's word is lost.
      - high

@@ -49,7 +49,7 @@ endef
 
 .PHONY: all synth floorplan place cts route eco timing gds views picture signoff-early ci-flow clean_flow FORCE
 .PHONY: picture_b revision_b floorplan_b place_b route_b eco_b timing_b gds_b views_b
-all: views views_b
+all: views views_b views_eco views_eco_b
 
 synth: $(B)/synth/synth.v
 floorplan: $(B)/floorplan/floorplan.odb
@@ -299,12 +299,15 @@ signoff-early: $(B)/place/placed.def
 	signoff run signoff/$(TOP).toml --early $<
 
 # flow check for CI
-# the flow runs at full size through detailed routing, and its results are held to what CI allows
+# the flow runs at full size through detailed routing and the metal-only change of release 1.2, and the results of
+# the base and of the change are held to what CI allows
 ci-flow:
 	@start=$$(date +%s); status=1; \
-	if $(MAKE) --no-print-directory eco $(TIMING_REPORTS); then \
-	  $(PYTHON) flow/check_floorplan.py --final $(B)/eco/eco.def; placed=$$?; \
-	  $(PYTHON) flow/check_flow.py --build $(B) --top $(TOP) --pending signoff/pending; status=$$(( $$? | placed )); \
+	if $(MAKE) --no-print-directory eco $(TIMING_REPORTS) metal $(call metal_timing_reports,$(B)); then \
+	  $(PYTHON) flow/check_floorplan.py --final $(B)/metal/metal.def; placed=$$?; \
+	  $(PYTHON) flow/check_flow.py --build $(B) --top $(TOP) --pending signoff/pending; base=$$?; \
+	  $(PYTHON) flow/check_flow.py --build $(B) --stage metal --top $(TOP) --pending signoff/pending; status=$$?; \
+	  status=$$(( status | base | placed )); \
 	fi; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"; exit $$status
 
@@ -467,6 +470,11 @@ ir-sources-eco-b: $(BB)/metal/metal.def
 	@sed 1d $(BB)/metal/sources.toml | cmp -s - <(sed 1d signoff/santorini_dpd_b.sources.toml) || \
 	  { echo "ir-sources: signoff/santorini_dpd_b.sources.toml differs from $(BB)/metal/sources.toml"; exit 1; }
 	@echo "ir-sources: signoff/santorini_dpd_b.sources.toml matches the feed points of $<: PASS"
+# equivalence of revision A's changed netlist with release 1.2's RTL
+.PHONY: equivalence-eco
+equivalence-eco: $(B)/metal/metal.def $(E)/src/design.json
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(B)/metal/metal.v EQ_RUN=metal RTL_FILES="$(ECO_RTL)"
+
 signoff-checks-eco: check_floorplan_eco ir-sources-eco scan-shift-eco reset-x-eco idle-power-eco mask-layers joins-eco
 signoff-checks-eco-b: check_floorplan_eco_b ir-sources-eco-b scan-shift-eco-b idle-power-eco-b mask-layers-b
 

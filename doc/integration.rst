@@ -364,7 +364,21 @@ Spare cells
 
 Both revisions carry the same 96 groups of spare cells (1,583 cells, 16,571 um2) for metal-only changes, spread over the standard-cell area of each unit in proportion to its logic. A group is named by its unit and number: ``spare_lane0_01`` to ``spare_lane0_26``, ``spare_lane1_01`` to ``_23``, ``spare_rotparam_01`` to ``_17``, ``spare_capture_01`` to ``_18``, ``spare_basis_01`` to ``_10`` and ``spare_pktctl_01`` and ``_02``. Its cells are ``_inv_a`` and ``_inv_b`` (``sg13g2_inv_1``), ``_inv_c`` (``sg13g2_inv_4``), ``_nand2_a`` and ``_nand2_b``, ``_nor2_a`` and ``_nor2_b``, ``_a21oi``, ``_a22oi``, ``_o21ai``, ``_xnor2``, ``_mux2``, and in even-numbered groups ``_flop`` (``sg13g2_sdfrbpq_1``), with tie cells ``_tie0`` to ``_tie3`` driving the nets ``_low0`` to ``_low3``.
 
-A change uses a spare gate by taking its inputs off the tie net and its output to the new load. The inputs are tied low, and the outputs are left open. Each spare flip-flop is clocked by its unit's gated clock (``adapt_clk`` in ``u_pktctl``), is held in reset with its data, scan enable and scan input tied low, and is in no scan chain. A change that uses one connects its ``RESET_B`` to the unit's reset and its data, and a change that must keep scan coverage stitches it into a chain. The spare gates are marked dont_touch in the layout database. The reports of the spare cells' stage give each group's place (run R16; ``build/flow/spares/spares.rpt`` and ``build/flow_b/spares/spares.rpt``).
+Release 1.2 uses 14 of them in both revisions, the same cells by name: the flip-flops ``spare_capture_06_flop`` and ``spare_pktctl_02_flop``, the gates of ``spare_capture_06``, ``spare_pktctl_01``, ``spare_pktctl_02`` and ``spare_basis_07`` listed in the run record, and the strong inverters ``spare_rotparam_16_inv_c`` and ``spare_rotparam_10_inv_c`` (R22). The packet controller has no free flip-flop left. A change uses a spare gate by taking its inputs off the tie net and its output to the new load. The inputs are tied low, and the outputs are left open. Each spare flip-flop is clocked by its unit's gated clock (``adapt_clk`` in ``u_pktctl``), is held in reset with its data, scan enable and scan input tied low, and is in no scan chain. A change that uses one connects its ``RESET_B`` to the unit's reset and its data, and a change that must keep scan coverage stitches it into a chain. The spare gates are marked dont_touch in the layout database. The reports of the spare cells' stage give each group's place (run R16; ``build/flow/spares/spares.rpt`` and ``build/flow_b/spares/spares.rpt``).
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``STATUS`` bit 11 and the ID ``0x5344_5032`` (interface specification, Registers) by a change of the metal and via layers alone, in both revisions. Every cell, fill cell and pin stays where release 1.1 put it, so the base layers and the LEF abstracts are those of release 1.1 (the abstracts are byte for byte the same, R22). The layers that differ from release 1.1's GDS are Metal1 to Metal4 and Via1 to Via3; Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 and every layer below Metal1 are unchanged (``make mask-layers``, R22).
+
+For integration:
+
+- No pin moves, and the ports, port budgets, clocks and resets are unchanged.
+- ``coef_ready`` now also feeds the link flag through two repeaters, so its setup and hold arcs in the Liberty views grow by up to 0.77 ns in revision A and 1.15 ns in revision B at the slow corner (R22). The port budget of the specification still holds, with positive slack at every endpoint of the change. Every other arc moves by under 15 ps.
+- The scan chains are unchanged, and the two spare flip-flops that the change uses are in no chain. The scan patterns of release 1.1 do not apply to release 1.2 parts, because the logic in front of the output buffer's bits 0, 1 and 11 has changed: the test program needs patterns generated from each revision's changed netlist, with the two unscanned flip-flops as unknown sources.
+- Software tells the releases apart by ``ID``.
+
+The views of release 1.2 are in ``views/a`` and ``views/b``, and those of release 1.1 in ``views/release_1_1``.
 
 Revision B
 ----------

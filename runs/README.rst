@@ -267,3 +267,21 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 131,661 synthesized
      - 58.5% (A), 63.6% (B)
+   * - R22 metal-only ECO of release 1.2 on R21's layouts, revision A (trial c)
+     - metal-only change routed, 38 nets, 14 spare cells; flow timing
+     - +0.187 (flow)
+     - 0
+     - +0.037 (fast, flow)
+     - 0
+     - 0
+     - 131,661 synthesized, none added
+     - 58.5%
+   * - R22, revision B
+     - metal-only change routed, the same 14 spare cells
+     - +0.265 (flow)
+     - 0
+     - +0.070 (fast, flow)
+     - 0
+     - 0
+     - 131,661 synthesized, none added
+     - 63.6%

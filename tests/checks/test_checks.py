@@ -394,3 +394,39 @@ def test_taps_fails_when_a_function_has_no_net(tmp_path):
     assert result.returncode == 1, result.stdout + result.stderr
     assert "status_read: no net is a response word read from STATUS" in result.stderr
     assert not (tmp_path / "taps.tcl").exists()
+
+
+def rename_registers(tmp_path, spares, netlist):
+    (tmp_path / "spares.txt").write_text(spares)
+    (tmp_path / "net.v").write_text(netlist)
+    return subprocess.run(["python3", str(ROOT / "eco" / "rename_registers.py"), str(tmp_path / "net.v"),
+                           str(tmp_path / "named.v"), "--spares", str(tmp_path / "spares.txt"),
+                           "--map", str(ROOT / "eco" / "registers.txt")], capture_output=True, text=True)
+
+
+NAMED_NETLIST = """module top(clk);
+  input clk;
+  sg13g2_sdfrbpq_1 spare_capture_06_flop (.CLK(clk), .D(a), .Q(b));
+  sg13g2_sdfrbpq_1 spare_pktctl_02_flop (.CLK(clk), .D(b), .Q(a));
+endmodule
+"""
+
+
+def test_rename_registers_names_each_spare_flop(tmp_path):
+    result = rename_registers(tmp_path, "flag spare_capture_06_flop\ndone_flag spare_pktctl_02_flop\n",
+                              NAMED_NETLIST)
+    assert result.returncode == 0, result.stdout + result.stderr
+    named = (tmp_path / "named.v").read_text()
+    assert "\\coef_held$_DFFE_PP0P_  (" in named
+    assert "\\u_pktctl.u_packet_tx.done_status[11]$_DFFE_PP0P_  (" in named
+    assert "spare_capture_06_flop" not in named
+
+
+def test_rename_registers_fails_on_a_missing_role_or_cell(tmp_path):
+    result = rename_registers(tmp_path, "flag spare_capture_06_flop\n", NAMED_NETLIST)
+    assert result.returncode != 0
+    assert "no spare cell has the role done_flag" in result.stderr
+    result = rename_registers(tmp_path, "flag spare_capture_08_flop\ndone_flag spare_pktctl_02_flop\n",
+                              NAMED_NETLIST)
+    assert result.returncode != 0
+    assert "spare_capture_08_flop is instantiated 0 times" in result.stderr

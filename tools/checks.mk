@@ -40,7 +40,10 @@ scan-shift: $(C)/cells/sg13g2_stdcell.v $(SCAN_DESIGN:.odb=.def)
 # RESET_X_REPLACE names files that stand in for RTL files of the same name
 RESET_X_REPLACE ?=
 RESET_X_DIR ?= $(C)/reset_x
-RESET_X_FILES = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(RESET_X_REPLACE)),$(file)))
+# CHECK_RTL_FILES names the RTL of the simulations, which a release's checks set in place of RTL_FILES: RTL_FILES
+# feeds the content stamps of the layout stages, so setting it would rebuild the base layout from other sources
+CHECK_RTL_FILES ?= $(RTL_FILES)
+RESET_X_FILES = $(foreach file,$(CHECK_RTL_FILES),$(or $(filter %/$(notdir $(file)),$(RESET_X_REPLACE)),$(file)))
 reset-x:
 	@rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
 	@start=$$(date +%s); \
@@ -66,7 +69,7 @@ power_simulate = $(call simulate,$(CELL_MODELS) $(SRAM_MODELS) $(POWER_DIR)/fina
 define power_check
 rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR); \
 	start=$$(date +%s); \
-	$(call simulate,$(RTL_FILES) checks/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(BENCH_FILES) --top santorini_dpd_tb \
+	$(call simulate,$(CHECK_RTL_FILES) checks/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(BENCH_FILES) --top santorini_dpd_tb \
 	  $(POWER_RUN),$(CHECK_THREADS),600) > $(POWER_DIR)/reference.log 2>&1; echo $$? > $(POWER_DIR)/reference.status; \
 	DESIGN=$(POWER_DESIGN) NETLIST=$(POWER_DIR)/final.v NETLIST_EDIT=$(POWER_EDIT) \
 	  $(call check_layout,checks/write_netlist.tcl,$(POWER_DIR)/netlist.log); \

@@ -449,12 +449,12 @@ scan-shift-eco-b: $(BB)/metal/metal.def
 	@$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(BB)/metal/metal.odb SCAN_DIR=$(C)/scan_eco_b
 idle-power-eco: $(B)/metal/metal.def $(E)/src/design.json
 	@$(MAKE) --no-print-directory idle-power POWER_DESIGN=$(B)/metal/metal.odb POWER_DIR=$(C)/power_eco \
-	  RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)"
+	  CHECK_RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)"
 idle-power-eco-b: $(BB)/metal/metal.def $(E)/src/design.json
 	@$(MAKE) --no-print-directory idle-power POWER_DESIGN=$(BB)/metal/metal.odb POWER_DIR=$(C)/power_eco_b \
-	  RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)"
+	  CHECK_RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)"
 reset-x-eco: $(E)/src/design.json
-	@$(MAKE) --no-print-directory reset-x RESET_X_DIR=$(C)/reset_x_eco RTL_FILES="$(ECO_RTL)"
+	@$(MAKE) --no-print-directory reset-x RESET_X_DIR=$(C)/reset_x_eco CHECK_RTL_FILES="$(ECO_RTL)"
 check_floorplan_eco: $(B)/metal/metal.def
 	$(PYTHON) flow/check_floorplan.py --final $<
 check_floorplan_eco_b: $(BB)/metal/metal.def $(B)/metal/metal.def

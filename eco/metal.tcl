@@ -192,9 +192,20 @@ proc reset_nets {} {
   return $nets
 }
 set resets [reset_nets]
+
+# the specification's fanout limit, which every net that gains a load must still meet
+set max_fanout 8
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
 proc nearest_reset {flop} {
   set best ""
   foreach net $::resets {
+    if {[loads $net] >= $::max_fanout} continue
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] ne "RESET_B"} continue
       set d [distance [center [$iterm getInst]] [center $flop]]
@@ -313,6 +324,13 @@ join_pin $word1_or A $word1_n
 join_pin $word1_or B [tap id_read_n] "tap id_read_n"
 
 foreach name $used { [$block findInst $name] setDoNotTouch [expr {![string match *_flop $name]}] }
+
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set name [$net getName]
+  if {[info exists pins($name)] && $pins($name) eq [terminals $net]} continue
+  if {[loads $net] > $max_fanout} { error "metal: net $name has [loads $net] loads, over the limit of $max_fanout" }
+}
 
 set listing [open $out_dir/joins.txt w]
 puts $listing [join [lsort $joins] \n]

@@ -1,7 +1,7 @@
 R22: metal-only ECO of release 1.2
 ===================================
 
-R22 made release 1.2 (``STATUS`` bit 11 and ID ``0x5344_5032``) on the routed release 1.1 layouts of both revisions, in the build folder of R21, whose base DEFs and netlists have R21's SHA-256. ``make metal metal_b`` ran ``eco/taps.py`` and ``eco/metal.tcl`` on each base, ``make timing_metal timing_metal_b`` extracted and timed the result, and ``make mask-layers mask-layers-b joins-eco`` compared it. R22e is ``signoff run signoff/santorini_dpd_eco.toml --only equiv,rtl`` on revision A's changed netlist. The sign-off figures of release 1.2 are those of R23.
+R22 made release 1.2 (``STATUS`` bit 11 and ID ``0x5344_5032``) on the routed release 1.1 layouts of both revisions, in the build folder of R21, whose base DEFs and netlists have R21's SHA-256. ``make metal metal_b`` ran ``eco/taps.py`` and ``eco/metal.tcl`` on each base, ``make timing_metal timing_metal_b`` extracted and timed the result, and ``make mask-layers mask-layers-b joins-eco`` compared it. R22e is ``signoff run signoff/santorini_dpd_eco.toml --only equiv,rtl`` on revision A's changed netlist. R23 is the clean-checkout run that found the fanout miss below, and the sign-off figures of release 1.2 are those of R24.
 
 Nets found by function
 ----------------------
@@ -56,8 +56,8 @@ Result (trial c)
      - 38
      - 38
    * - wire of the rerouted nets
-     - 2,061 um before, 7,621 um after (5,559 um added)
-     - 1,837 um before, 8,169 um after (6,332 um added)
+     - 2,145 um before, 7,686 um after (5,541 um added)
+     - 1,803 um before, 8,135 um after (6,332 um added)
    * - router violations, antenna violations, unrouted nets
      - 0, 0, 0
      - 0, 0, 0
@@ -67,6 +67,8 @@ Result (trial c)
    * - layers below Metal1 that differ
      - none
      - none
+
+The clean run R23 then found that the flag's reset pin had been joined to a reset net that already drove eight pins, the fanout limit; its electrical check failed at every mode and corner (``load_slew27876/X``, 9 pins). ``eco/metal.tcl`` now joins each spare flip-flop's reset to the nearest adapter reset net with room and stops on any changed net over the limit. The figures below are those of the layout after that fix, which is otherwise the same change.
 
 The spare cells by unit: the packet controller gave its flip-flop (``spare_pktctl_02_flop``, the RUN_DONE bit), multiplexer, AOI22, an inverter and a NAND2; the capture unit its flip-flop ``spare_capture_06_flop`` (the flag), an inverter and the AOI21; the basis unit two inverters, a NAND2 and a NOR2 (``spare_basis_07``); the rotation-parameter unit two ``sg13g2_inv_4`` as repeaters (``spare_rotparam_16`` and ``_10``). The packet controller keeps 20 of its 25 spare cells, and no flip-flop. 1,185 of the 1,199 spare gates and flip-flops of the block stay free. A next base should give the packet controller, whose registers sit on the ungated clock, a flip-flop in every group and more than two groups: this change needed two registers that change while the engine's gates are closed, and found one there.
 
@@ -86,35 +88,35 @@ Slack in ns at the endpoints that the change reaches, from ``eco/paths.tcl`` on 
      - B slow setup before / after
      - B fast hold before / after
    * - flag flip-flop (``spare_capture_06_flop/D``)
-     - none / 1.700
-     - none / 0.253
-     - none / 1.140
-     - none / 0.280
+     - none / 1.696
+     - none / 0.254
+     - none / 1.040
+     - none / 0.277
    * - RUN_DONE bit (``spare_pktctl_02_flop/D``)
-     - none / 5.616
-     - none / 0.315
-     - none / 5.065
-     - none / 0.350
+     - none / 5.627
+     - none / 0.312
+     - none / 5.092
+     - none / 0.352
    * - ``out_data[11]``
-     - 1.328 / 0.975
-     - 0.230 / 0.227
-     - 1.939 / 1.278
+     - 1.328 / 0.926
+     - 0.230 / 0.230
+     - 1.939 / 1.048
      - 0.234 / 0.234
    * - ``out_data[1]``
-     - 1.882 / 1.293
+     - 1.882 / 1.297
      - 0.226 / 0.227
-     - 1.702 / 1.221
+     - 1.702 / 1.204
      - 0.211 / 0.212
    * - ``out_data[0]``
-     - 2.513 / 1.709
+     - 2.513 / 1.690
      - 0.247 / 0.247
-     - 2.811 / 1.695
+     - 2.811 / 1.684
      - 0.211 / 0.211
    * - loads of the waiting-beat net (worst)
-     - 2.458 / 1.700
+     - 2.458 / 1.696
      - 0.162 / 0.257
-     - 1.875 / 0.725
-     - 0.256 / 0.474
+     - 1.875 / 0.648
+     - 0.256 / 0.490
    * - whole design
      - 0.187 / 0.187
      - 0.037 / 0.037

@@ -471,13 +471,14 @@ ir-sources-eco-b: $(BB)/metal/metal.def
 	  { echo "ir-sources: signoff/santorini_dpd_b.sources.toml differs from $(BB)/metal/sources.toml"; exit 1; }
 	@echo "ir-sources: signoff/santorini_dpd_b.sources.toml matches the feed points of $<: PASS"
 # equivalence of revision A's changed netlist with release 1.2's RTL
-# the checker pairs registers by name, so it reads a copy in which each spare flip-flop of the change bears the
-# synthesized name of the RTL register that it implements (eco/registers.txt)
+# the checker reads a copy in which each spare flip-flop of the change bears the synthesized name of the RTL
+# register that it implements (eco/registers.txt), and takes its hints from the synthesis of the patched RTL
 .PHONY: equivalence-eco
-equivalence-eco: $(B)/metal/metal.def $(E)/src/design.json eco/registers.txt eco/rename_registers.py
+equivalence-eco: $(B)/metal/metal.def $(E)/synth/synth.v eco/registers.txt eco/rename_registers.py
 	@$(PYTHON) eco/rename_registers.py $(B)/metal/metal.v $(B)/metal/metal_named.v --spares $(B)/metal/spares.txt \
 	  --map eco/registers.txt
-	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(B)/metal/metal_named.v EQ_RUN=metal RTL_FILES="$(ECO_RTL)"
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(B)/metal/metal_named.v EQ_RUN=metal \
+	  EQ_STAGES=$(E)/synth/stages RTL_FILES="$(ECO_RTL)"
 
 signoff-checks-eco: check_floorplan_eco ir-sources-eco scan-shift-eco reset-x-eco idle-power-eco mask-layers joins-eco
 signoff-checks-eco-b: check_floorplan_eco_b ir-sources-eco-b scan-shift-eco-b idle-power-eco-b mask-layers-b

@@ -409,8 +409,8 @@ $(1)/metal_gds/masks.rpt: $(1)/gds/$$(TOP).gds $(1)/metal_gds/$$(TOP).gds checks
 	@$$(KLAYOUT_PYTHON) checks/mask_layers.py $(1)/gds/$$(TOP).gds $(1)/metal_gds/$$(TOP).gds --layers $$(LAYER_TABLE) \
 	  --report $$@.new > /dev/null && mv $$@.new $$@ || { cat $$@.new; rm -f $$@.new; exit 1; }
 
-$(1)/metal/metal.png: $(1)/metal/metal.def flow/picture.tcl
-	@DEF=$$< PNG=$$@ WIDTH=800 $$(call view,flow/picture.tcl,$(1)/metal/picture.log)
+$(1)/metal/metal.png: $(1)/metal/metal.def $(1)/metal/spares.txt eco/picture.tcl
+	@DEF=$$< SPARES=$(1)/metal/spares.txt PNG=$$@ WIDTH=800 $$(call view,eco/picture.tcl,$(1)/metal/picture.log)
 endef
 $(eval $(call metal_stage,$(B),))
 $(eval $(call metal_stage,$(BB),$(B)/metal/spares.txt))

@@ -323,8 +323,9 @@ build(sys.argv[2], sys.argv[3])
 
 
 def mask_layers(tmp_path, extra, base=None):
-    python = os.environ.get("PYTHON_EXE")
-    assert python, "PYTHON_EXE must name a Python with the klayout module"
+    python = os.environ.get("PYTHON_EXE") or "python3"
+    found = subprocess.run([python, "-c", "import klayout.db"], capture_output=True)
+    assert found.returncode == 0, f"{python} has no klayout module; PYTHON_EXE must name a Python that has it"
     script = tmp_path / "layouts.py"
     script.write_text(MASK_LAYOUTS)
     first, second = tmp_path / "base.gds", tmp_path / "changed.gds"

@@ -374,7 +374,7 @@ Release 1.2 adds ``STATUS`` bit 11 and the ID ``0x5344_5032`` (interface specifi
 For integration:
 
 - No pin moves, and the ports, port budgets, clocks and resets are unchanged.
-- ``coef_ready`` now also feeds the link flag through two repeaters, so its setup and hold arcs in the Liberty views grow by up to 0.77 ns in revision A and 1.15 ns in revision B at the slow corner (R22). The port budget of the specification still holds, with positive slack at every endpoint of the change. Every other arc moves by under 15 ps.
+- ``coef_ready`` now also feeds the link flag through two repeaters, so its setup arcs in the Liberty views grow by up to 0.78 ns in revision A and 1.23 ns in revision B at the slow corner, to at most 0.82 ns and 2.10 ns, and its hold arcs shrink (R22's views, as committed). That is within the 4.59 ns that the specification's input budget of 3.1 ns leaves of the period, and sign-off times the port with positive slack (R24). Every other arc moves by under 15 ps.
 - The scan chains are unchanged, and the two spare flip-flops that the change uses are in no chain. The scan patterns of release 1.1 do not apply to release 1.2 parts, because the logic in front of the output buffer's bits 0, 1 and 11 has changed: the test program needs patterns generated from each revision's changed netlist, with the two unscanned flip-flops as unknown sources.
 - Software tells the releases apart by ``ID``.
 

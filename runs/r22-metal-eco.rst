@@ -131,4 +131,4 @@ Checks
 - R22e: equiv passed (6 of 6 items, 182 s) against the synthesis of the patched RTL, and rtl passed (7 of 7 items, 2,734 s) against the patched RTL, both with scan held off. The changed netlist's two spare flip-flops were paired with the RTL's registers without any setting. rtl left 1,521 of 47,696 compare points to its random cycles (release 1.1 in R21: 1,517 next states), which found no difference.
 - ``make scan-shift-eco`` and ``scan-shift-eco-b`` passed (137 s and 144 s): 8 chains of 1,838 and 1,839 cells. ``make check_floorplan_eco`` and ``check_floorplan_eco_b`` passed (58.5% and 63.6%), with 0 differences of B's kept pins and macros against A's. The IR feed points matched on both.
 - ``make joins-eco`` was seen to fail on a copy of revision B's list in which one pin was changed.
-- The hand-off views: the LEF abstracts equal release 1.1's, and ``coef_ready``'s arcs grow by up to 0.77 ns (A) and 1.15 ns (B) at the slow corner; every other arc moves by under 15 ps.
+- The hand-off views: the LEF abstracts equal release 1.1's, and ``coef_ready``'s setup arcs grow by up to 0.78 ns (A) and 1.23 ns (B) at the slow corner while its hold arcs shrink; every other arc moves by under 15 ps.

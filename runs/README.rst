@@ -285,3 +285,30 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 131,661 synthesized, none added
      - 63.6%
+   * - R23 make -j4 signoff --record from a clean checkout of bdcd79d (release 1.2)
+     - base layouts rebuilt equal to R21's (SHA-256); revision A's sign-off stopped after electrical failed (a fanout of 9)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 131,661 synthesized, none added
+     - 58.5%
+   * - R24a signoff --record of release 1.2, revision A (commit 98e04bc)
+     - SIGNOFF PASS, 31 checks; frozen base layers, 41 nets rerouted
+     - +0.528
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 131,661 placed, none added
+     - 58.5%
+   * - R24b, revision B
+     - SIGNOFF PASS, 31 checks; frozen base layers, 43 nets rerouted
+     - +0.564
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 131,661 placed, none added
+     - 63.6%

@@ -166,7 +166,7 @@ The change of release 1.2 (``STATUS`` bit 11 and the new ID) and its metal-only 
      - The flag relies on the capture unit's clock enable staying open to the end of the run, including phase 4 with ``coef_ready`` held low.
      - high
      - Kept. ``enable_capture`` is set by the accepted start and cleared only when the run ends, so the gate is open from the second cycle to the end. The patched RTL asserts it wherever the flag can change. The packet controller's only ungated spare flip-flop holds the RUN_DONE bit, and the rotation-parameter unit's gate is closed at the capture start, which would need a third flip-flop for the RUN_ABORTED word.
-     - gate assertion in every run (seen failing on two bad inputs); ``backpressure`` and ``model`` runs, which hold ``coef_ready`` low during training; a wait held through the end of training is not tested on its own
+     - gate assertion in every run (seen failing on two bad inputs); ``backpressure`` and ``model`` runs, which hold ``coef_ready`` low during training; two cases at the end of the ``backpressure`` run hold a wait through the end of training, one with a beat of the first set waiting from phase 3 into phase 4 and one with the link held low from training until the last set waits, and check bit 11 in ``STATUS`` and in the RUN_DONE word (each check seen failing on a flipped expectation)
    * - CR-4
      - A start accepted while a RUN_DONE waits behind a full output buffer can let the next run's RUN_DONE merge into it, so the first run's word is lost.
      - high

@@ -396,7 +396,7 @@ A coefficient set is 20 beats, one for each coefficient, in index order 0 to 19.
 
 Coefficient k multiplies basis term k of the memory polynomial, and the predistorter output is the sum over k of coefficient k times term k, with no conjugation. Term k = 5o + m (o = 0 to 3 for orders 1, 3, 5 and 7, m = 0 to 4 for the memory tap) is x(n - m) |x(n - m)|^(2o) at the predistorter's input x, with the order shifts of ``ORDER_SHIFT`` applied as in the basis generator. The link carries conj(w), the conjugate of the trained weight, because training minimizes d - w^H u.
 
-A set is taken from a snapshot of one update, so it never mixes updates. The link may be held off by ``coef_ready`` for any time, and training then stalls at the next snapshot point until the set has left.
+A set is taken from a snapshot of one update, so it never mixes updates. The link may be held off by ``coef_ready`` for any time, and training then stalls at the next snapshot point until the set has left the snapshot buffer. The link's output stage holds two beats, so the last two beats of a set can still wait at the port while training goes on, and past its end.
 
 Resets
 ------

@@ -162,7 +162,7 @@ index 94505cf..b9be581 100644
      .adapt_clk          (adapt_clk),
      .capture_clk        (capture_clk),
 diff --git a/tb/santorini_dpd_tb_pkg.sv b/tb/santorini_dpd_tb_pkg.sv
-index d35ca77..a99e7b8 100644
+index d35ca77..dea73ff 100644
 --- a/tb/santorini_dpd_tb_pkg.sv
 +++ b/tb/santorini_dpd_tb_pkg.sv
 @@ -50,7 +50,7 @@ package santorini_dpd_tb_pkg;
@@ -889,7 +889,125 @@ index d35ca77..a99e7b8 100644
      task test_backpressure();
        bit ok;
        logic [7:0] status;
-@@ -1957,6 +2392,7 @@ package santorini_dpd_tb_pkg;
+@@ -1953,10 +2388,125 @@ package santorini_dpd_tb_pkg;
+       finish_case("run with a stalled link", 1'b1);
+       wait (!stream_busy);
+       drain("backpressure");
++      beat_held_across_training_end();
++      link_held_across_training_end();
++    endtask
++
++    // coef_ready falls with beats 18 and 19 of the first set inside the block, which then no longer holds
++    // training back, and beat 18 waits at the port while training runs to its end
++    task beat_held_across_training_end();
++      string label;
++      bit ok;
++      logic [7:0] status;
++      logic [31:0] in_training;
++      logic [31:0] in_last_set;
++      label = "beat held across the end of training";
++      load_named_case("continued", 0, ok);
++      if (!ok) begin
++        return;
++      end
++      if (case_beats < 2 * BEATS_PER_SET) begin
++        fail($sformatf("%s: the continued case sends %0d sets, two or more are needed", label, case_beats / BEATS_PER_SET));
++        return;
++      end
++      configure_case();
++      coef_hold_at = case_beats - BEATS_PER_SET - 2;
++      start_case(label, status);
++      if (status != ST_OK) begin
++        return;
++      end
++      begin_stream();
++      wait_coef_hold(label);
++      cycles(20);
++
++      // waiting in training
++      read_status({label, ": STATUS with the beat waiting in training"}, in_training);
++      if (vif.coef_valid !== 1'b1 || in_training[S_ACTIVE] !== 1'b1 || in_training[3:1] != PHASE_TRAINING || in_training[S_LINK_HELD] !== 1'b1) begin
++        fail($sformatf("%s: STATUS 0x%03h with coef_valid %b, a beat waiting in phase 3 with bit 11 set expected", label, in_training, vif.coef_valid));
++      end
++
++      // still waiting in phase 4
++      wait_phase(PHASE_LAST_SET, run_cycle_limit(), {label, ": wait for the end of training"});
++      cycles(50);
++      read_status({label, ": STATUS with the beat still waiting after training"}, in_last_set);
++      if (vif.coef_valid !== 1'b1 || beats_received != coef_hold_at || in_last_set[S_ACTIVE] !== 1'b1 || in_last_set[3:1] != PHASE_LAST_SET || in_last_set[S_LINK_HELD] !== 1'b1) begin
++        fail($sformatf("%s: STATUS 0x%03h with coef_valid %b after %0d beats, the same beat waiting in phase 4 with bit 11 set expected", label, in_last_set, vif.coef_valid, beats_received));
++      end else begin
++        pass($sformatf("%s: beat %0d waited from phase 3 (STATUS 0x%03h) into phase 4 (STATUS 0x%03h)", label, coef_hold_at, in_training, in_last_set));
++      end
++
++      coef_hold = 1'b0;
++      link_run_end(label);
++    endtask
++
++    // RUN_DONE and STATUS after a run whose link was held off
++    task link_run_end(string label);
++      event_record happening;
++      logic [31:0] value;
++      wait_event(EV_RUN_DONE, run_cycle_limit(), label, happening);
++      if (happening != null) begin
++        check_end_status(happening.data, {label, ": RUN_DONE data word"});
++        if (expected_beats.size() != 0 || happening.data[S_LINK_HELD] !== 1'b1) begin
++          fail($sformatf("%s: RUN_DONE word 0x%03h with %0d beats still to come, bit 11 set after the last beat expected", label, happening.data, expected_beats.size()));
++        end
++      end
++      finish_case(label, 1'b0);
++      expect_link_run(label, 1'b1);
++      read_status({label, ": STATUS between runs"}, value);
++      check(value[S_LINK_HELD] === 1'b1, $sformatf("%s: STATUS 0x%03h between runs lost bit 11", label, value));
++      wait (!stream_busy);
++    endtask
++
++    // coef_ready held low from training on, which makes the first beat of the last set the first to wait
++    task link_held_across_training_end();
++      string label;
++      bit ok;
++      int waited;
++      logic [7:0] status;
++      logic [31:0] value;
++      label = "link held low across the end of training";
++      load_named_case("short", 0, ok);
++      if (!ok) begin
++        return;
++      end
++      configure_case();
++      start_case(label, status);
++      if (status != ST_OK) begin
++        return;
++      end
++      begin_stream();
++      wait_phase(PHASE_TRAINING, run_cycle_limit(), {label, ": wait for training"});
++      coef_hold = 1'b1;
++      cycles(2);
++
++      // no beat offered yet
++      read_status({label, ": STATUS with coef_ready low and no beat offered"}, value);
++      if (vif.coef_valid !== 1'b0 || value[S_ACTIVE] !== 1'b1 || value[3:1] != PHASE_TRAINING || value[S_LINK_HELD] !== 1'b0) begin
++        fail($sformatf("%s: STATUS 0x%03h with coef_valid %b, training with bit 11 clear expected before any beat", label, value, vif.coef_valid));
++      end
++
++      // first beat waits
++      waited = 0;
++      while (vif.coef_valid !== 1'b1 && waited < run_cycle_limit()) begin
++        cycles(1);
++        waited++;
++      end
++      cycles(300);
++      read_status({label, ": STATUS with the first beat of the last set waiting"}, value);
++      if (vif.coef_valid !== 1'b1 || beats_received != 0 || value[S_ACTIVE] !== 1'b1 || value[3:1] != PHASE_LAST_SET || value[S_LINK_HELD] !== 1'b1) begin
++        fail($sformatf("%s: STATUS 0x%03h with coef_valid %b, the run held in phase 4 with bit 11 set expected", label, value, vif.coef_valid));
++      end else begin
++        pass($sformatf("%s: bit 11 clear in training, set once the first beat of the last set waited, run held in phase 4", label));
++      end
++
++      coef_hold = 1'b0;
++      link_run_end(label);
++      drain(label);
+     endtask
  
      // every run of a case, after one adapter reset
      task run_case_runs(string name, string between);
@@ -897,7 +1015,7 @@ index d35ca77..a99e7b8 100644
        bit ok;
        int run;
        string label;
-@@ -1977,6 +2413,12 @@ package santorini_dpd_tb_pkg;
+@@ -1977,6 +2527,12 @@ package santorini_dpd_tb_pkg;
            cycles(50);
            reset_mid_traffic(1'b0, 1'b1, "sample reset between runs");
            start_after_sample_reset("the sample reset between runs", config_mem[8][31:0], ST_NOT_READY);
@@ -910,7 +1028,7 @@ index d35ca77..a99e7b8 100644
          end
          run_case(label);
          run++;
-@@ -2147,6 +2589,10 @@ package santorini_dpd_tb_pkg;
+@@ -2147,6 +2703,10 @@ package santorini_dpd_tb_pkg;
        if (status != ST_OK) begin
          return;
        end
@@ -921,7 +1039,7 @@ index d35ca77..a99e7b8 100644
        stream_phase = 4.8;
        begin_stream();
        wait (!stream_busy);
-@@ -2298,9 +2744,17 @@ package santorini_dpd_tb_pkg;
+@@ -2298,9 +2858,17 @@ package santorini_dpd_tb_pkg;
        end
        cycles(30);
        check(vif.coef_valid === 1'b1, "a held set keeps coef_valid high");
@@ -939,7 +1057,7 @@ index d35ca77..a99e7b8 100644
        expect_no_event(300, "adapter reset mid-set");
        continued_refused("after an adapter reset mid-set");
        run_case("fresh run after an adapter reset mid-set");
-@@ -2381,15 +2835,24 @@ package santorini_dpd_tb_pkg;
+@@ -2381,15 +2949,24 @@ package santorini_dpd_tb_pkg;
          results_pending = 1'b1;
          results_state = RESULTS_UNKNOWN;
          sample_reset_in_run = 1'b0;
@@ -966,7 +1084,7 @@ index d35ca77..a99e7b8 100644
        wait_phase(PHASE_TRAINING, run_cycle_limit(), "wait for training");
        cycles(random_below(300));
        reset_mid_traffic(1'b0, 1'b1, "sample reset mid-training");
-@@ -2399,6 +2862,7 @@ package santorini_dpd_tb_pkg;
+@@ -2399,6 +2976,7 @@ package santorini_dpd_tb_pkg;
          fail($sformatf("STATUS 0x%03h right after a sample reset in training: the run must go on", record.response[1]));
        end
        finish_case("run with a sample reset in training", 1'b1);
@@ -974,7 +1092,7 @@ index d35ca77..a99e7b8 100644
        wait (!stream_busy);
  
        // idle
-@@ -2447,6 +2911,11 @@ package santorini_dpd_tb_pkg;
+@@ -2447,6 +3025,11 @@ package santorini_dpd_tb_pkg;
        continued_refused("after power-up");
        configure_case();
        status_crossing_sweep(first, last, boundary);

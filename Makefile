@@ -49,7 +49,7 @@ endef
 
 .PHONY: all synth floorplan place cts route eco timing gds views picture signoff-early ci-flow clean_flow FORCE
 .PHONY: picture_b revision_b floorplan_b place_b route_b eco_b timing_b gds_b views_b
-all: views views_b views_eco views_eco_b
+all: views views_b views_eco views_eco_b eco-synth
 
 synth: $(B)/synth/synth.v
 floorplan: $(B)/floorplan/floorplan.odb
@@ -532,7 +532,7 @@ echo "project checks: exit $$checks ($(SIGNOFF_LOG)/checks.log)"; \
 echo "make signoff: $$(( $$(date +%s) - start )) s after the layouts"; \
 [ $$checks -eq 0 ] && [ $$status -eq 0 ]
 endef
-signoff: views_eco views_eco_b
+signoff: views_eco views_eco_b $(E)/synth/synth.v
 	$(call signoff_both,signoff-checks-eco,signoff-checks-eco-b,santorini_dpd_eco santorini_dpd_b_eco)
 signoff-base: views views_b
 	$(call signoff_both,signoff-checks,signoff-checks-b,santorini_dpd santorini_dpd_b)

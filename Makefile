@@ -508,16 +508,18 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 signoff-checks: check_floorplan check_floorplan_final ir-sources scan-shift reset-x idle-power
 signoff-checks-b: check_floorplan_b ir-sources-b scan-shift-b idle-power-b
 
-# both revisions: once both layouts are built, the project's checks of both revisions run in the background
-# (two at a time, each on 2 to 4 threads) while the sign-off command judges revision A and then revision B on
-# SIGNOFF_CORES cores; this holds with or without -j. The target fails if either revision or any check fails;
+# both revisions: once both layouts are built, the project's checks of both revisions run in the background,
+# one at a time on 2 to 4 threads, while the sign-off command judges revision A and then revision B on
+# SIGNOFF_CORES cores; this holds with or without -j. Two idle-power checks side by side, each with two
+# simulations of about 3.3 GB, beside the sign-off run of revision A (18 GB and its DRC) used up the 47 GB of
+# the machine, and the kernel stopped that run. The target fails if either revision or any check fails;
 # SIGNOFF OPEN exits 0 and is no sign-off, so the command's last lines are printed for each revision.
 # make signoff judges the current release, 1.2, and make signoff-base release 1.1 on the base layouts.
 # $(1) names the checks of revision A, $(2) those of revision B, $(3) the two configurations
 SIGNOFF_LOG := build/signoff-target
 define signoff_both
 @mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); \
-( $(MAKE) --no-print-directory -j2 $(1) $(2) > $(SIGNOFF_LOG)/checks.log 2>&1; \
+( $(MAKE) --no-print-directory -j1 $(1) $(2) > $(SIGNOFF_LOG)/checks.log 2>&1; \
   echo $$? > $(SIGNOFF_LOG)/checks.status ) & \
 status=0; \
 for name in $(3); do \

@@ -77,4 +77,4 @@ Runs
    * - ``signoff run signoff/santorini_dpd_eco.toml --only lock,design,bench,coverage`` at commit 4ac19d7
      - bench 16 of 16 items (72 s), coverage 3 of 3 items; SIGNOFF PARTIAL, as ``--only`` gives
 
-The whole mutant check was not run on the new testbench. Because the new cases come after every earlier check of their run, they can add catches but not lose one.
+The release run R27 (commit b14611a) then ran the sign-off command's whole bench, coverage, gatesim and mutant checks with the new testbench: in revision B's run, gatesim 24 of 24 and mutants 27 of 30 and 18 of 20, with the same five survivors (``runs/r27-release-1-2.rst``).

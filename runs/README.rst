@@ -312,3 +312,39 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 131,661 placed, none added
      - 63.6%
+   * - R25 make -j4 signoff --release from a clean checkout of b2f7872 (release 1.2)
+     - revision A: SIGNOFF FAIL, size, equiv and gatesim without files.synth (make did not build it); stopped
+     - +0.528
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 131,661 placed, none added
+     - 58.5%
+   * - R26 surviving mutants of release 1.2 on the mutant check's build, and the CR-3 test
+     - 5 survivors traced, none observable at the ports, no proof; CR-3 test added, bench and coverage pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R27a make -j4 signoff --release from a clean checkout of b14611a (release 1.2), revision A
+     - killed for memory inside the make; repeated alone in the same build folder: SIGNOFF PASS, 32 checks; frozen base layers, 41 nets rerouted
+     - +0.528
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 131,661 placed, none added
+     - 58.5%
+   * - R27b, revision B
+     - SIGNOFF PASS, 32 checks; frozen base layers, 43 nets rerouted
+     - +0.564
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 131,661 placed, none added
+     - 63.6%

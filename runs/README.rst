@@ -348,3 +348,21 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 131,661 placed, none added
      - 63.6%
+   * - R29a make -j4 signoff --release from a clean checkout of 5f8dfd6 (release 1.2), revision A; make exit 0 in 158 min
+     - SIGNOFF PASS, 32 checks; frozen base layers, 41 nets rerouted; project checks pass
+     - +0.528
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 131,661 placed, none added
+     - 58.5%
+   * - R29b, revision B
+     - SIGNOFF PASS, 32 checks; frozen base layers, 43 nets rerouted; project checks pass
+     - +0.564
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 131,661 placed, none added
+     - 63.6%

@@ -332,7 +332,7 @@ The scan ports carry no data in the functional mode and are given a fifth of the
 Resets
 ------
 
-``adapt_rst_n`` and ``sample_rst_n`` are active low. They are asserted asynchronously and released through two-flop reset synchronizers of each clock. Each must be held low for at least 4 cycles of sample_clk (32.6 ns), alone or together with the other, and may be asserted with either clock stopped. The block must be reset after power-up. After the release, the first packet word is accepted in the third adapt_clk cycle, and capture ready rises about six cycles of the slower clock later. The interface specification, Resets, gives what each reset clears.
+``adapt_rst_n`` and ``sample_rst_n`` are active low. They are asserted asynchronously and released through two-flop reset synchronizers of each clock. Each must be held low for at least 4 cycles of sample_clk (32.6 ns), alone or together with the other, and may be asserted with either clock stopped. The block must be reset after power-up. The interface specification, Resets, gives when ``pkt_in_tready`` and capture ready rise after the release, and what each reset clears.
 
 Scan
 ----

@@ -213,7 +213,7 @@ An event packet is a header (opcode ``0xE``, count 1) and one data word. Events 
      - the ``STATUS`` register after the run has ended (run-active bit and phase clear), bit 11 included
    * - ``0x02``
      - RUN_ABORTED
-     - the ``STATUS`` register after a capture was cut short by a sample reset, with bit 11 always 0
+     - the ``STATUS`` register after a capture was cut short by a sample reset, with bit 11 always 0. Bit 5 (capture ready) can be 0 or 1, because the sample side may or may not have recovered from the reset when the event is raised.
 
 The data word is stored, bit 11 included, when the event is raised, so it does not change while the event waits.
 
@@ -304,7 +304,7 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on writes. A w
      - ``UPDATES``
      - R
      - 0
-     - 12:0 updates of the current or last run, written when its training starts
+     - 12:0 updates of the last run
    * - ``0x15``
      - ``DISCARDS``
      - R
@@ -319,7 +319,7 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on writes. A w
      - ``TRAIN_CYCLES``
      - R
      - 0
-     - adapt_clk cycles of the last run from the start of the training phase to the last weight write of its last pass
+     - adapt_clk cycles of the last run from the start of the training phase to the last weight write of its last pass. The exact value follows the update schedule and is not specified, but it is less than the number of cycles from the start of the run to its RUN_DONE event.
    * - ``0x18``
      - ``BAD_PACKETS``
      - R
@@ -349,17 +349,19 @@ Every other address is unmapped.
    * - 6
      - transmit ``tvalid`` was low in some cycle between the first and the last stored sample of the last capture
    * - 7
-     - feedback ``tvalid`` dropped during the last capture
+     - feedback ``tvalid`` was low in some cycle between the first and the last stored sample of the last capture
    * - 8
      - last capture aborted by a sample reset
    * - 9
-     - the current or last run's update count was clipped to the aligned window (written when training starts)
+     - the last run's update count was clipped to the aligned window
    * - 10
      - a lane mantissa saturated in the last run
    * - 11
      - coefficient link held off: a beat of the current or last run waited on ``coef_ready``
 
-Bit 11 is set at a rising edge of adapt_clk at which ``coef_valid`` is high and ``coef_ready`` is low, and reads 1 from the next cycle. Beats are offered only during a run (in training, and in phase 4 while the last set leaves), so the bit tells software that the consumer of the coefficient link slowed the run, in training or while its last set left. A run clears the bit when its capture starts, at the end of the run's third cycle, counting the cycle in which the start is accepted as the first. The bit therefore shows the last run's value in the first three cycles of a run and reads 0 from the fourth until a beat waits. The end of a run leaves it as it is, so between runs it shows the last run's value. ``adapt_rst_n`` clears it and ``sample_rst_n`` does not change it. These cycles are those of the block's registers. At the ports, the first STATUS data word that can show a wait is the one accepted on ``pkt_out`` at the second adapt_clk edge after the edge at which the beat waited.
+Bits 6 to 8 change when a capture completes or an aborted run ends, and bits 9 and 10 change when a run ends. An aborted run clears bits 6, 7, 9 and 10, sets bit 8 and writes no result register.
+
+Bit 11 is set at a rising edge of adapt_clk at which ``coef_valid`` is high and ``coef_ready`` is low, and reads 1 from the next cycle. Beats are offered only during a run (in training, and in phase 4 while the last set leaves), so the bit tells software that the consumer of the coefficient link slowed the run, in training or while its last set left. A run clears the bit at the end of its third cycle, counting the cycle in which the start is accepted as the first. The bit therefore shows the last run's value in the first three cycles of a run and reads 0 from the fourth until a beat waits. The end of a run leaves it as it is, so between runs it shows the last run's value. ``adapt_rst_n`` clears it and ``sample_rst_n`` does not change it. These cycles are those of the block's registers. At the ports, the first STATUS data word that can show a wait is the one accepted on ``pkt_out`` at the second adapt_clk edge after the edge at which the beat waited.
 
 Starting a run
 --------------
@@ -368,10 +370,10 @@ A write of ``CTRL`` with bit 0 set starts a run. It is answered, in this order o
 
 A run goes through these phases:
 
-1. Capture. Both streams start in the same sample_clk cycle and each stores its next 4,096 valid samples. A fresh start writes the initial factor into the lanes meanwhile.
+1. Capture. Both streams start at the third or fourth sample_clk edge after the end of the run's third cycle, and each stores its next 4,096 valid samples from that edge on. A fresh start writes the initial factor into the lanes meanwhile.
 2. Alignment. Unless the delay is forced, the lags from the first lag to the first lag plus 63 are ranked by the correlation metric, and the delay is the lag with the largest metric, the smallest lag on a tie. The energies are measured over the window at that delay.
-3. Training. The number of updates is the smaller of ``UPDATE_COUNT`` and 4,092 less the delay, and ``STATUS`` bit 9 is set when the request was larger. Coefficient sets are sent after every ``SNAP_INTERVAL`` updates and always after the last one.
-4. The run ends when the last set has been accepted on the coefficient link and no read response with data is leaving, so that a read never returns values of two runs. The result registers are written and a RUN_DONE event is raised then, and no request is checked until the event is pending, so it leaves ahead of any later response.
+3. Training. The number of updates is the smaller of ``UPDATE_COUNT`` and 4,092 less the delay, and a larger request is reported in ``STATUS`` bit 9. Coefficient sets are sent after every ``SNAP_INTERVAL`` updates and always after the last one.
+4. The run ends when the last set has been accepted on the coefficient link and the last data word of every read response has been handed to the output buffer of ``pkt_out``, so that a read never returns values of two runs. The result registers (``0x10`` to ``0x17``) are written and a RUN_DONE event is raised then, and no request is checked until the event is pending, so it leaves ahead of any later response.
 
 A run with an update count of 0 runs the projection-only pass alone and sends the weights as stored.
 
@@ -418,7 +420,7 @@ Resets
 
 A sample reset during a capture aborts the run: ``STATUS`` bit 8 is set, the run ends without training or a coefficient set, and a RUN_ABORTED event is sent. A sample reset outside a capture only clears capture ready until the sample side has come out of reset and reported idle again. An adapter reset during a run ends it silently.
 
-Each reset must be held low for at least 4 cycles of sample_clk (32.6 ns). This covers the adapter-side synchronizer of the sample reset (two adapt_clk cycles plus one for the clear), and both reset synchronizers. After the release, the adapter side accepts its first packet word in the third adapt_clk cycle, and capture ready rises once the sample side's idle level has crossed (about six cycles of the slower clock). A start refused with NOT_READY in between may be repeated.
+Each reset must be held low for at least 4 cycles of sample_clk (32.6 ns). This covers the adapter-side synchronizer of the sample reset (two adapt_clk cycles plus one for the clear), and both reset synchronizers. ``pkt_in_tready`` rises at the third rising edge of adapt_clk after the release of ``adapt_rst_n`` (the fourth if the synchronizer resolves late), so the first word can be accepted at the next edge. After an adapter reset the next word on ``pkt_in`` starts a new packet. Capture ready rises at most four sample_clk cycles plus four adapt_clk cycles after the release (of the later reset when both were asserted). A start refused with NOT_READY in between may be repeated.
 
 The block must be reset after power-up, and its outputs are undefined before the first reset. While the logic behind a port is in reset, ``pkt_in_tready``, ``pkt_out_tvalid`` and ``coef_valid`` are low and no sample is captured. The block may be reset with either clock stopped. An adapter reset with sample_clk stopped leaves the sample side in reset until two sample_clk edges after both resets are high.
 

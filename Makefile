@@ -279,7 +279,7 @@ views_b: $(call view_files,$(BB)) gds_b
 # committed views
 # the abstract and the Liberty views are kept under views/, and sign-off holds them to the ones that it rebuilds
 commit_views = mkdir -p $(2) && cp $(1)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(TOP)_$(corner).lib) $(2)/
-# release 1.2's views stand in views/a and views/b, and release 1.1's under views/release_1_1
+# the current release's views stand in views/a and views/b, and release 1.1's under views/release_1_1
 .PHONY: update_views update_views_b update_views_eco update_views_eco_b
 update_views: $(call view_files,$(B))
 	@$(call commit_views,$(B),views/release_1_1/a)
@@ -299,7 +299,7 @@ signoff-early: $(B)/place/placed.def
 	signoff run signoff/$(TOP).toml --early $<
 
 # flow check for CI
-# the flow runs at full size through detailed routing and the metal-only change of release 1.2, and the results of
+# the flow runs at full size through detailed routing and the metal-only change of release 1.3, and the results of
 # the base and of the change are held to what CI allows
 ci-flow:
 	@start=$$(date +%s); status=1; \
@@ -341,13 +341,13 @@ ir-sources-b: $(BB)/eco/eco.def
 	  { echo "ir-sources: signoff/santorini_dpd_b.sources.toml differs from $(BB)/eco/sources.toml"; exit 1; }
 	@echo "ir-sources: signoff/santorini_dpd_b.sources.toml matches the feed points of $(BB)/eco/eco.def: PASS"
 
-# release 1.2
+# releases 1.2 and 1.3
 # a metal-only change on each revision's routed base layout, which is release 1.1 and stays as make builds it. The
-# RTL and test change is a patch that make applies to a copy of the frozen sources; the copy is synthesized for the
-# equivalence proof, and eco/metal.tcl makes the change with spare cells. Revision B takes the spare cells that
-# revision A chose, so that both revisions carry one netlist.
+# RTL and test changes are patches that make applies in order to a copy of the frozen sources. The copy is
+# synthesized for the equivalence proof, and eco/metal.tcl makes the change with spare cells. Revision B takes the
+# spare cells that revision A chose, so that both revisions carry one netlist.
 E := build/eco
-ECO_PATCH := eco/release_1_2.patch
+ECO_PATCH := eco/release_1_2.patch eco/release_1_3.patch
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*.py tb/*.sv tb/cells/*)) design.json
 ECO_RTL = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(E)/src/design.json)
 ECO_BENCH = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(E)/src/design.json)
@@ -364,13 +364,13 @@ $(E)/src.sha: FORCE
 	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH) eco/design.py)
 $(E)/src/design.json: $(E)/src.sha
 	@rm -rf $(E)/src && mkdir -p $(E)/src && cp -r rtl tb design.json $(E)/src/
-	@patch -s -p1 -d $(E)/src < $(ECO_PATCH)
+	@for patch in $(ECO_PATCH); do patch -s -p1 -d $(E)/src < $$patch || exit 1; done
 	@$(PYTHON) eco/design.py $@ $(E)/src/
 
 $(E)/synth/inputs.sha: $(E)/src/design.json FORCE
 	$(call stamp,$(E)/src/design.json $(E)/src/rtl/*.sv $(SYNTH_SCRIPT) $(SDC) tools/tools.mk,$(SLOW_LIBS) $(DONT_USE) $(CLOCK_GATE))
 $(E)/synth/synth.v: $(E)/synth/inputs.sha
-	@echo "synthesis, release 1.2"
+	@echo "synthesis, release 1.3"
 	@RTL_FILES="$(ECO_RTL)" $(call synthesize,$(E)/synth)
 
 # $(1) is the revision's build folder, $(2) the spare cells that another revision chose, or nothing
@@ -393,7 +393,7 @@ $(1)/metal/spares.txt: $(1)/metal/metal.def
 $(1)/metal_gds/inputs.sha: $(1)/metal/metal.def FORCE
 	$$(call stamp,$(1)/metal/metal.def flow/gds.py,$$(LEFS) $$(SC_GDS) $$(MACRO_GDS))
 $(1)/metal_gds/$$(TOP).gds: $(1)/metal_gds/inputs.sha
-	@echo "gds, $(1), release 1.2"
+	@echo "gds, $(1), release 1.3"
 	@$$(KLAYOUT_PYTHON) flow/gds.py $(1)/metal/metal.def $$@ > $(1)/metal_gds/gds.log 2>&1 || { tail -3 $(1)/metal_gds/gds.log; exit 1; }
 
 # slack at the endpoints that the change reaches, on the base layout and on the changed one
@@ -429,7 +429,7 @@ views_eco_b: $(call view_files,$(BB)/metal) $(BB)/metal_gds/$(TOP).gds
 picture_metal: $(B)/metal/metal.png
 picture_metal_b: $(BB)/metal/metal.png
 
-# project checks of release 1.2, on the changed layouts and the patched sources
+# project checks of release 1.3, on the changed layouts and the patched sources
 .PHONY: mask-layers mask-layers-b joins-eco scan-shift-eco scan-shift-eco-b idle-power-eco idle-power-eco-b reset-x-eco
 .PHONY: check_floorplan_eco check_floorplan_eco_b ir-sources-eco ir-sources-eco-b signoff-checks-eco signoff-checks-eco-b
 mask-layers: $(B)/metal_gds/masks.rpt
@@ -470,7 +470,7 @@ ir-sources-eco-b: $(BB)/metal/metal.def
 	@sed 1d $(BB)/metal/sources.toml | cmp -s - <(sed 1d signoff/santorini_dpd_b.sources.toml) || \
 	  { echo "ir-sources: signoff/santorini_dpd_b.sources.toml differs from $(BB)/metal/sources.toml"; exit 1; }
 	@echo "ir-sources: signoff/santorini_dpd_b.sources.toml matches the feed points of $<: PASS"
-# equivalence of revision A's changed netlist with release 1.2's RTL
+# equivalence of revision A's changed netlist with release 1.3's RTL
 # the checker reads a copy in which each spare flip-flop of the change bears the synthesized name of the RTL
 # register that it implements (eco/registers.txt), and takes its hints from the synthesis of the patched RTL
 .PHONY: equivalence-eco
@@ -514,7 +514,7 @@ signoff-checks-b: check_floorplan_b ir-sources-b scan-shift-b idle-power-b
 # simulations of about 3.3 GB, beside the sign-off run of revision A (18 GB and its DRC) used up the 47 GB of
 # the machine, and the kernel stopped that run. The target fails if either revision or any check fails;
 # SIGNOFF OPEN exits 0 and is no sign-off, so the command's last lines are printed for each revision.
-# make signoff judges the current release, 1.2, and make signoff-base release 1.1 on the base layouts.
+# make signoff judges the current release, 1.3, and make signoff-base release 1.1 on the base layouts.
 # $(1) names the checks of revision A, $(2) those of revision B, $(3) the two configurations
 SIGNOFF_LOG := build/signoff-target
 define signoff_both

@@ -375,6 +375,8 @@ def taps_netlist(path):
     registers += [f"u_pktctl.u_packet_tx.index[{bit}]" for bit in range(5)]
     registers += ["u_pktctl.u_packet_tx.in_body", "u_pktctl.u_packet_tx.kind[0]", "u_pktctl.u_packet_tx.kind[1]"]
     registers += [f"u_rotparam.u_coef_out.u_coef_skid.{name}" for name in ("skid_valid", "in_ready", "out_valid")]
+    registers += [f"u_pktctl.u_run_ctl.state[{bit}]" for bit in range(3)] + ["u_pktctl.u_run_ctl.aborted"]
+    registers += [f"u_rotparam.u_train_ctl.state[{bit}]" for bit in range(4)]
     lines = ["module top(clk, coef_ready);", "  input clk;", "  input coef_ready;"]
     for number, name in enumerate(registers):
         lines.append(f"  flop \\{name}$_DFF_ (.CLK(clk), .D(q{number}), .Q(q{number}));")
@@ -382,6 +384,9 @@ def taps_netlist(path):
     for bit in range(32):
         lines.append(f"  nand2 g{bit} (.A(q10), .B(q11), .Y(n{bit}));")
         lines.append(f"  flop \\u_pktctl.u_out_buffer.skid_data[{bit}]$_DFFE_ (.CLK(clk), .D(n{bit}), .Q(s{bit}));")
+    # the event words take the body flag too, so that no net decodes the run phase
+    for bit in range(1, 4):
+        lines.append(f"  flop \\u_pktctl.u_packet_tx.done_status[{bit}]$_DFFE_ (.CLK(clk), .D(n{bit}), .Q(e{bit}));")
     lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
 
@@ -394,6 +399,8 @@ def test_taps_fails_when_a_function_has_no_net(tmp_path):
                              str(tmp_path / "taps.tcl")], capture_output=True, text=True)
     assert result.returncode == 1, result.stdout + result.stderr
     assert "status_read: no net is a response word read from STATUS" in result.stderr
+    assert "phase0: no net is bit 0 of the run phase" in result.stderr
+    assert "run_train: no net is the run controller in RUN_TRAIN" in result.stderr
     assert not (tmp_path / "taps.tcl").exists()
 
 

@@ -1,4 +1,5 @@
-# metal-only change of release 1.2: STATUS bit 11 and the new ID
+# metal-only change of release 1.3: STATUS bit 11 and the new ID (release 1.2), and the run phase at the end of
+# training
 #
 # Runs on a revision's routed base database. Spare cells take the new logic, found by query as the nearest unused
 # spare of each kind to the logic that it joins, and only pins are reconnected: no cell is added, moved, removed or
@@ -322,6 +323,35 @@ puts $log "word1        [move_loads $word1 $word1_new {}] loads moved from [$wor
 join_pin $word1_inv A $word1 "tap word1"
 join_pin $word1_or A $word1_n
 join_pin $word1_or B [tap id_read_n] "tap id_read_n"
+
+# run phase: 4 while the run controller waits in RUN_TRAIN for the training controller's done pulse
+set train_done [[[$block findInst {u_rotparam.u_train_ctl.train_done$_DFF_PP0_}] findITerm Q] getNet]
+set run_train [tap run_train]
+set train_end_nand [spare train_end_n nand2 [midpoint [center [driver $run_train]] [center [driver $train_done]]]]
+set train_end_n [output_net $train_end_nand eco_train_end_n]
+join_pin $train_end_nand A $run_train "tap run_train"
+join_pin $train_end_nand B $train_done "register u_rotparam.u_train_ctl.train_done"
+set train_end_inv [spare train_end inv [center $train_end_nand]]
+set train_end [output_net $train_end_inv eco_train_end]
+join_pin $train_end_inv A $train_end_n
+
+# bits 0 and 1 cleared and bit 2 set at the end of training
+foreach bit {0 1 2} kind {nor2 nor2 nand2} {
+  set phase [root [tap phase$bit]]
+  set phase_loads [load_points $phase]
+  set phase_inv [spare phase${bit}_inv inv [midpoint [center [driver $phase]] [midpoint {*}$phase_loads]]]
+  set phase_n [output_net $phase_inv eco_phase${bit}_n]
+  set phase_gate [spare phase${bit}_new $kind [midpoint {*}$phase_loads [center $phase_inv] [center $train_end_inv]]]
+  set phase_new [output_net $phase_gate eco_phase$bit]
+  puts $log "phase$bit       [move_loads $phase $phase_new {}] loads moved from [$phase getName]"
+  join_pin $phase_inv A $phase "tap phase$bit"
+  join_pin $phase_gate A $phase_n
+  if {$kind eq "nor2"} {
+    join_pin $phase_gate B $train_end
+  } else {
+    join_pin $phase_gate B $train_end_n
+  }
+}
 
 foreach name $used { [$block findInst $name] setDoNotTouch [expr {![string match *_flop $name]}] }
 

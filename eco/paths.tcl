@@ -1,8 +1,8 @@
-# setup and hold slack at the endpoints that the change of release 1.2 reaches, in one corner
+# setup and hold slack at the endpoints that the metal-only change reaches, in one corner
 #
 # The endpoints are the data pins of the two spare flip-flops that the change uses, the data pins of the output
-# buffer's bits 0, 1 and 11, and the loads of the link's wait signal, whose net gains a load. The same list is
-# timed on the base layout and on the changed one.
+# buffer's bits 0 to 3 and 11 and of the event words' bits 1 to 3, and the loads of the link's wait signal, whose
+# net gains a load. The same list is timed on the base layout and on the changed one.
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -24,8 +24,13 @@ close $plan
 foreach inst [$block getInsts] {
   set plain [string map {\\ ""} [$inst getName]]
   foreach register {skid_data out_data} {
-    foreach bit {0 1 11} {
+    foreach bit {0 1 2 3 11} {
       if {[string first "u_pktctl.u_out_buffer.$register\[$bit\]\$" $plain] == 0} { lappend pins [$inst getName]/D }
+    }
+  }
+  foreach register {done_status aborted_status} {
+    foreach bit {1 2 3} {
+      if {[string first "u_pktctl.u_packet_tx.$register\[$bit\]\$" $plain] == 0} { lappend pins [$inst getName]/D }
     }
   }
 }

@@ -1,4 +1,4 @@
-# release 1.2's change on the final layout: the new nets and the spare cells that the change uses, highlighted
+# the current release's change on the final layout: the new nets and the spare cells that the change uses, highlighted
 # among the macros
 
 read_lef $::env(TECH_LEF)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Nets of the base netlist that the metal-only change of release 1.2 joins, found by their logic function.
+"""Nets of the base netlist that the metal-only change joins, found by their logic function.
 
 The synthesized nets carry no RTL names, so each net is found by random simulation of the packet controller's and
 the coefficient link's logic: a net is taken when it equals the function that the RTL gives, over 4,096 random
@@ -62,6 +62,22 @@ def main():
     take("status_read", order, values, response & (address == 0x01), "a response word read from STATUS")
     take("id_read_n", order, values, response & (address == 0x1F), "not a response word read from ID", True)
     take("id_read", order, values, response & (address == 0x1F), "a response word read from ID")
+
+    # run phase (STATUS bits 3:1), read in a response word and stored in the event words
+    run = "u_pktctl.u_run_ctl"
+    train = "u_rotparam.u_train_ctl"
+    sources = [net.register(f"{run}.state[{bit}]") for bit in range(3)] + [net.register(f"{run}.aborted")]
+    sources += [net.register(f"{train}.state[{bit}]") for bit in range(4)]
+    order = net.cone([net.register(f"{transmit}.done_status[{bit}]", "D") for bit in (1, 2, 3)] + sources)
+    values = net.simulate(order, SAMPLES, seed=3)
+    state = word(values, net, f"{run}.state", 3)
+    last_set = word(values, net, f"{train}.state", 4) == 9
+    aborted = values[net.register(f"{run}.aborted")]
+    phase = np.select([(state == 1) | (state == 2), (state == 3) | (state == 4), state == 5, state == 6],
+                      [1, 2, np.where(last_set, 4, 3), np.where(aborted, 1, 4)], 0)
+    for bit in range(3):
+        take(f"phase{bit}", order, values, (phase >> bit & 1).astype(bool), f"bit {bit} of the run phase")
+    take("run_train", order, values, state == 5, "the run controller in RUN_TRAIN")
 
     # coefficient link: a beat that waits, from the link's skid buffer
     link = "u_rotparam.u_coef_out.u_coef_skid"

@@ -364,28 +364,28 @@ Spare cells
 
 Both revisions carry the same 96 groups of spare cells (1,583 cells, 16,571 um2) for metal-only changes, spread over the standard-cell area of each unit in proportion to its logic. A group is named by its unit and number: ``spare_lane0_01`` to ``spare_lane0_26``, ``spare_lane1_01`` to ``_23``, ``spare_rotparam_01`` to ``_17``, ``spare_capture_01`` to ``_18``, ``spare_basis_01`` to ``_10`` and ``spare_pktctl_01`` and ``_02``. Its cells are ``_inv_a`` and ``_inv_b`` (``sg13g2_inv_1``), ``_inv_c`` (``sg13g2_inv_4``), ``_nand2_a`` and ``_nand2_b``, ``_nor2_a`` and ``_nor2_b``, ``_a21oi``, ``_a22oi``, ``_o21ai``, ``_xnor2``, ``_mux2``, and in even-numbered groups ``_flop`` (``sg13g2_sdfrbpq_1``), with tie cells ``_tie0`` to ``_tie3`` driving the nets ``_low0`` to ``_low3``.
 
-Release 1.2 uses 14 of them in both revisions, the same cells by name: the flip-flops ``spare_capture_06_flop`` and ``spare_pktctl_02_flop``, the gates of ``spare_capture_06``, ``spare_pktctl_01``, ``spare_pktctl_02`` and ``spare_basis_07`` listed in the run record, and the strong inverters ``spare_rotparam_16_inv_c`` and ``spare_rotparam_10_inv_c`` (R22). The packet controller has no free flip-flop left. A change uses a spare gate by taking its inputs off the tie net and its output to the new load. The inputs are tied low, and the outputs are left open. Each spare flip-flop is clocked by its unit's gated clock (``adapt_clk`` in ``u_pktctl``), is held in reset with its data, scan enable and scan input tied low, and is in no scan chain. A change that uses one connects its ``RESET_B`` to the unit's reset and its data, and a change that must keep scan coverage stitches it into a chain. The spare gates are marked dont_touch in the layout database. The reports of the spare cells' stage give each group's place (run R16; ``build/flow/spares/spares.rpt`` and ``build/flow_b/spares/spares.rpt``).
+Release 1.3 uses 22 of them in both revisions, the same cells by name. Release 1.2's change takes 14: the flip-flops ``spare_capture_06_flop`` and ``spare_pktctl_02_flop``, the gates of ``spare_capture_06``, ``spare_pktctl_01``, ``spare_pktctl_02`` and ``spare_basis_07`` listed in its run record, and the strong inverters ``spare_rotparam_16_inv_c`` and ``spare_rotparam_10_inv_c`` (R22). The run phase takes 8 gates of ``spare_pktctl_01``, ``spare_basis_05`` and ``spare_lane0_02`` (R30). The packet controller has no free flip-flop left. A change uses a spare gate by taking its inputs off the tie net and its output to the new load. The inputs are tied low, and the outputs are left open. Each spare flip-flop is clocked by its unit's gated clock (``adapt_clk`` in ``u_pktctl``), is held in reset with its data, scan enable and scan input tied low, and is in no scan chain. A change that uses one connects its ``RESET_B`` to the unit's reset and its data, and a change that must keep scan coverage stitches it into a chain. The spare gates are marked dont_touch in the layout database. The reports of the spare cells' stage give each group's place (run R16; ``build/flow/spares/spares.rpt`` and ``build/flow_b/spares/spares.rpt``).
 
-Release 1.2
------------
+Releases 1.2 and 1.3
+--------------------
 
-Release 1.2 adds ``STATUS`` bit 11 and the ID ``0x5344_5032`` (interface specification, Registers) by a change of the metal and via layers alone, in both revisions. Every cell, fill cell and pin stays where release 1.1 put it, so the base layers and the LEF abstracts are those of release 1.1 (the abstracts are byte for byte the same, R22). The layers that differ from release 1.1's GDS are Metal1 to Metal4 and Via1 to Via3; Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 and every layer below Metal1 are unchanged (``make mask-layers``, R22).
+Release 1.2 adds ``STATUS`` bit 11 and the ID ``0x5344_5032`` (interface specification, Registers). Release 1.3 holds that change and makes the ``STATUS`` phase read 4, not 3, in the last cycle of a run's training (the plan, Changes after release 1.1). Both are changes of the metal and via layers alone, in both revisions. Every cell, fill cell and pin stays where release 1.1 put it, so the base layers and the LEF abstracts are those of release 1.1 (the abstracts are byte for byte the same, R22 and R30). The layers that differ from release 1.1's GDS are Metal1 to Metal4 and Via1 to Via3; Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 and every layer below Metal1 are unchanged (``make mask-layers``, R30).
 
 For integration:
 
 - No pin moves, and the ports, port budgets, clocks and resets are unchanged.
-- ``coef_ready`` now also feeds the link flag through two repeaters, so its setup arcs in the Liberty views grow by up to 0.78 ns in revision A and 1.23 ns in revision B at the slow corner, to at most 0.82 ns and 2.10 ns, and its hold arcs shrink (R22's views, as committed). That is within the 4.59 ns that the specification's input budget of 3.1 ns leaves of the period, and sign-off times the port with positive slack (R24). Every other arc moves by under 15 ps.
-- The scan chains are unchanged, and the two spare flip-flops that the change uses are in no chain. The scan patterns of release 1.1 do not apply to release 1.2 parts, because the logic in front of the output buffer's bits 0, 1 and 11 has changed: the test program needs patterns generated from each revision's changed netlist, with the two unscanned flip-flops as unknown sources.
-- Software tells the releases apart by ``ID``.
+- ``coef_ready`` now also feeds the link flag through two repeaters, so its setup arcs in the Liberty views grow by up to 0.78 ns in revision A and 1.15 ns in revision B at the slow corner against release 1.1, to at most 0.83 ns and 2.02 ns, and its hold arcs shrink (R30's views, as committed). That is within the 4.59 ns that the specification's input budget of 3.1 ns leaves of the period, and sign-off times the port with positive slack. Every other arc moves by under 20 ps.
+- The scan chains are unchanged, and the two spare flip-flops that the change uses are in no chain. The scan patterns of release 1.1 do not apply to release 1.3 parts, because the logic in front of the output buffer's bits 0 to 3 and 11 and of the event words' bits 1 to 3 has changed: the test program needs patterns generated from each revision's changed netlist, with the two unscanned flip-flops as unknown sources.
+- Software tells release 1.1 from the later releases by ``ID``. Releases 1.2 and 1.3 read the same ``ID``.
 
-The views of release 1.2 are in ``views/a`` and ``views/b``, and those of release 1.1 in ``views/release_1_1``.
+The views of release 1.3 are in ``views/a`` and ``views/b``, and those of release 1.1 in ``views/release_1_1``.
 
-The pictures show the new nets of the change over the macros of revision A (left) and revision B (right), from the first repeater below the coefficient link's skid buffer down to the flag and the packet controller. They are generated by ``make picture_metal picture_metal_b`` (``eco/picture.tcl``) from the final DEFs of R22.
+The pictures show the new nets of release 1.3 over the macros of revision A (left) and revision B (right), from the first repeater below the coefficient link's skid buffer down to the flag and the packet controller, and the run phase's nets around the packet controller. They are generated by ``make picture_metal picture_metal_b`` (``eco/picture.tcl``) from the final DEFs of R30.
 
-.. image:: release_1_2_a.png
+.. image:: release_1_3_a.png
    :width: 360
 
-.. image:: release_1_2_b.png
+.. image:: release_1_3_b.png
    :width: 360
 
 Revision B

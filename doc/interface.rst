@@ -329,7 +329,7 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on writes. A w
      - ``ID``
      - R
      - ``0x5344_5032``
-     - block identifier of release 1.2 (release 1.1 reads ``0x5344_5031`` and has no ``STATUS`` bit 11)
+     - block identifier of releases 1.2 and 1.3 (release 1.1 reads ``0x5344_5031`` and has no ``STATUS`` bit 11)
 
 Every other address is unmapped.
 

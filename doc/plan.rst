@@ -482,17 +482,20 @@ Release 1.1 is signed off and its base layers are taped out, so a later release 
    * - 1.2
      - ``STATUS`` bit 11 (coefficient link held off) is set when a beat waits on ``coef_ready``, is cleared by a run's capture start and is carried in the RUN_DONE word. ``ID`` reads ``0x5344_5032``. The ports, packet formats, other registers, timing budgets and throughput are unchanged, and the RUN_DONE and RUN_ABORTED words carry bit 11 as part of ``STATUS`` (always 0 in RUN_ABORTED).
      - Software learns that the consumer north of the block slowed a run, which only ``TRAIN_CYCLES`` hints at in release 1.1. The new ID tells the changed block from release 1.1.
+   * - 1.3
+     - ``STATUS`` bits 3:1 read phase 4 in the cycle in which the training controller has returned to idle and the run controller still waits in training for its done pulse. Release 1.2 parts read phase 3 there, one cycle after phase 4. Nothing else changes, and ``ID`` still reads ``0x5344_5032``.
+     - A run goes through its phases in order (interface specification, Starting a run), so a ``STATUS`` read must never show the phase going back from 4.
 
-The RTL freeze is lifted for release 1.2 alone. The sources in ``rtl/`` and ``tb/`` stay those of release 1.1, so that the build still rebuilds the frozen database from them. The RTL and testbench change is kept as a patch, ``eco/release_1_2.patch``, which the build applies to a copy of the frozen sources.
+The RTL freeze is lifted for releases 1.2 and 1.3 alone. The sources in ``rtl/`` and ``tb/`` stay those of release 1.1, so that the build still rebuilds the frozen database from them. The RTL and testbench changes are kept as patches, ``eco/release_1_2.patch`` and ``eco/release_1_3.patch``, which the build applies in this order to a copy of the frozen sources.
 
 The flag behind bit 11 is a register clocked by the capture unit's root clock gate (``u_cg_capture``). Its enable (``enable_capture``) is set from the cycle after the start to the end of the run, so the gate is open in every cycle in which the flag can change, at the capture start in the run's third cycle and whenever a beat is offered. The patched RTL asserts this. The flag reaches the packet controller as ``coef_held``. Bit 11 of the RUN_DONE word is a second register, in the packet controller on the ungated adapt_clk, and is loaded with the flag when the event is raised. In the layout both registers are spare flip-flops, the flag one of the capture unit's and the word bit the packet controller's only one, joined by spare gates of the packet controller and nearby units. The long connection from the coefficient link's skid buffer at the north edge to the packet controller is repeated with spare inverters.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-Release 1.2 is made in each revision by a script on its frozen routed database. The base is the final layout of release 1.1, which make still builds from the frozen sources and which equals the signed-off one (same SHA-256 of DEF and netlist as in R21). Nothing is placed, moved, resized or removed, and fill stays: spare cells take the new logic, only pins are joined, and the nets whose pins change are routed again. The base layers are therefore those of release 1.1, and only metal and via masks are ordered again.
+Release 1.3, which holds release 1.2's change, is made in each revision by one script on its frozen routed database. The base is the final layout of release 1.1, which make still builds from the frozen sources and which equals the signed-off one (same SHA-256 of DEF and netlist as in R21). Nothing is placed, moved, resized or removed, and fill stays: spare cells take the new logic, only pins are joined, and the nets whose pins change are routed again. The base layers are therefore those of release 1.1, and only metal and via masks are ordered again.
 
-The synthesized nets carry no RTL names, so ``eco/taps.py`` finds the nets that the change joins by their function. It simulates the fan-in of the output buffer's data and of the coefficient link's skid buffer over 4,096 random states of the registers and ports, which keep their RTL names, and takes the nets that equal the function the RTL gives. These are the three word bits into the output buffer (bits 0, 1 and 11, the data pins of ``u_pktctl.u_out_buffer.skid_data``), the select of a RUN_DONE body, the select of a response word read from ``STATUS``, the select of a response word read from ``ID`` and its complement, and the complement of a waiting beat, which the link's skid buffer already forms for its clock gates. A net that is missing stops the script.
+The synthesized nets carry no RTL names, so ``eco/taps.py`` finds the nets that the change joins by their function. It simulates the fan-in of the output buffer's data and of the coefficient link's skid buffer over 4,096 random states of the registers and ports, which keep their RTL names, and takes the nets that equal the function the RTL gives. These are the three word bits into the output buffer (bits 0, 1 and 11, the data pins of ``u_pktctl.u_out_buffer.skid_data``), the select of a RUN_DONE body, the select of a response word read from ``STATUS``, the select of a response word read from ``ID`` and its complement, the complement of a waiting beat, which the link's skid buffer already forms for its clock gates, the three bits of the run phase, which feed the read data and the event words, and the decode of the run controller's RUN_TRAIN state. A net that is missing stops the script.
 
 The logic is then:
 
@@ -517,9 +520,15 @@ The logic is then:
    * - word bits 0 and 1
      - bit 0 cleared and bit 1 set in a response word read from ``ID``
      - an inverter and a NOR2, an inverter and a NAND2
+   * - end of training
+     - RUN_TRAIN and the training controller's registered ``train_done``, and its complement
+     - a NAND2 and an inverter
+   * - run phase bits 0 to 2
+     - bits 0 and 1 cleared and bit 2 set at the end of training, for every load of the old phase bit
+     - for each bit an inverter and a NOR2 (bits 0 and 1) or a NAND2 (bit 2)
 
 ``eco/metal.tcl`` takes for each cell the nearest free spare of its kind to the pins that it joins, where the drivers and loads of those pins lie. A flip-flop is taken from the unit whose clock it needs, and its reset pin joins the adapter reset net of the nearest register on that net. Revision A chooses, and revision B takes the same cells by name, so that both revisions carry one netlist; the list of joined pins of both revisions must be equal (``make joins-eco``). The nets whose pins change lose their wires and are routed again by incremental global and detailed routing. New routes stay on Metal1 to Metal4: six nets that the change must route again run partly on Metal4 in release 1.1, so Metal4 and Via3 change in any case, and Via4, Metal5 and the top metals are held. The script stops if a cell was added, moved or resized.
 
-The spare flip-flops that the change uses stay outside the scan chains, with their scan inputs tied low. Their stuck-at faults are not covered by scan, and in a capture cycle they are sources of unknown values for the pattern generator. Joining a chain would need a metal change of three nets in each revision and a new chain length for the test program, for two registers out of 13,532. The logic in front of the output buffer's bits 0, 1 and 11 changes, so the scan patterns of release 1.1 do not apply to release 1.2 parts and must be generated again from each revision's changed netlist.
+The spare flip-flops that the change uses stay outside the scan chains, with their scan inputs tied low. Their stuck-at faults are not covered by scan, and in a capture cycle they are sources of unknown values for the pattern generator. Joining a chain would need a metal change of three nets in each revision and a new chain length for the test program, for two registers out of 13,532. The logic in front of the output buffer's bits 0 to 3 and 11 and of the event words' bits 1 to 3 changes, so the scan patterns of release 1.1 do not apply to release 1.3 parts and must be generated again from each revision's changed netlist.
 
 Both revisions are judged by their own sign-off configurations (``signoff/santorini_dpd_eco.toml`` and ``signoff/santorini_dpd_b_eco.toml``). Their ``[frozen]`` table starts from the base's final layout and keeps the base layers, ports, pins, pin order and outline. The equivalence check proves the changed netlist against the patched RTL's synthesis, and the RTL check against the patched RTL. ``checks/mask_layers.py`` compares each revision's new GDS with its release 1.1 GDS layer by layer and fails when any layer below Metal1 differs.

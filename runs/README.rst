@@ -366,3 +366,21 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 131,661 placed, none added
      - 63.6%
+   * - R30a metal-only change of release 1.3 on R21's base layouts, revision A; signoff --only (all but the function checks, DRC and LVS)
+     - 26 of 27 checks passed (rebuilt, then passed with the new views); frozen base layers, 56 nets rerouted
+     - +0.528
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 131,661 placed, none added; 22 spares used
+     - 58.5%
+   * - R30b, revision B
+     - 23 of 24 checks passed (goals, left without the bench); frozen base layers, 58 nets rerouted
+     - +0.564
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 131,661 placed, none added; 22 spares used
+     - 63.6%

@@ -97,4 +97,4 @@ The mutant check ran alone on release 1.3's sources (``--only mutants``, ``runs/
 Not run in R30
 --------------
 
-A gate-level run of the bench (gatesim, together with coverage and mutants on four threads) was stopped after coverage had passed, since at that rate it would have taken over two hours; R31 runs gatesim. DRC, LVS and the project's checks other than the mask comparison and the joined pins are left to R31. The flow's own timing of the changed endpoints (``make timing_metal``) was not run; the sign-off command's slack check times every endpoint.
+A gate-level run of the bench (gatesim, together with coverage and mutants on four threads) was stopped after coverage had passed, since at that rate it would have taken over two hours; R31 runs gatesim. DRC, LVS and the project's checks other than the mask comparison and the joined pins are left to R31. The flow's own timing of the changed endpoints was run for revision A alone (``make timing_metal``, ``eco/paths.tcl``). At the slow corner the phase bits' endpoints keep at least 1.255 ns of setup slack (``out_data[1]``, 1.882 ns before the change) and the event words' at least 3.800 ns, and every changed endpoint keeps at least 0.679 ns of hold slack.

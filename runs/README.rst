@@ -384,3 +384,21 @@ Each run that decided something has a record here. Figures are at the slow corne
      - 0
      - 131,661 placed, none added; 22 spares used
      - 63.6%
+   * - R31a make -j4 signoff --release from a clean checkout of fc70ea0 (release 1.3), revision A; make exit 0 in 104 min
+     - SIGNOFF PASS, 32 checks; frozen base layers, 56 nets rerouted; project checks pass
+     - +0.528
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 131,661 placed, none added
+     - 58.5%
+   * - R31b, revision B
+     - SIGNOFF PASS, 32 checks; frozen base layers, 58 nets rerouted; project checks pass
+     - +0.564
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 131,661 placed, none added
+     - 63.6%

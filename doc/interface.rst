@@ -440,8 +440,8 @@ Requests that meet
      - the event goes first
    * - Two writes of one register in one packet
      - impossible, since addresses in a packet are consecutive
-   * - A read of a result register and the end of a run in the same cycle
-     - the read returns the value before the run's results are written if its header was taken before the end, otherwise the new value; the order is free within that cycle
+   * - A read of a result register at the end of a run
+     - the read's response leaves ahead of the RUN_DONE event with the values before the run's results are written if the read is checked before the run begins to end (after its last set has been accepted), and otherwise after the event with the new values
    * - ``coef_ready`` held low while a run ends
      - the run stays active in phase 4 until the set has left
    * - A beat waiting on ``coef_ready`` in the cycle in which a run ends
@@ -449,9 +449,9 @@ Requests that meet
    * - An adapter reset in the middle of a coefficient set
      - the run, the set and bit 11 are cleared, and ``coef_valid`` is low during the reset. Bit 11 reads 0 after the reset.
    * - A sample reset that aborts a capture
-     - bit 11 is 0 in ``STATUS`` and in the RUN_ABORTED word, because the run's capture start cleared it and no beat is offered before the run ends
+     - bit 11 is 0 in ``STATUS`` and in the RUN_ABORTED word, because the run cleared it at the end of its third cycle and no beat is offered before the run ends
    * - A start accepted while a RUN_DONE event waits (``pkt_out_tready`` held low)
-     - the waiting event keeps the ended run's word, bit 11 included. ``STATUS`` bit 11 is cleared by the new run's capture start and may be set again by the new run. If the new run also ends while the first event still waits in the block (the output buffer is full), the two events merge and the word is the later run's, so the first run's word is lost and the start's response follows the merged event. This is the event rule of release 1.1, which release 1.2 keeps.
+     - the waiting event keeps the ended run's word, bit 11 included. ``STATUS`` bit 11 is cleared at the end of the new run's third cycle and may be set again by the new run. If the new run also ends while the first event still waits in the block (the output buffer is full), the two events merge and the word is the later run's, so the first run's word is lost and the start's response follows the merged event. This is the event rule of release 1.1, which release 1.2 keeps.
    * - A read of ``STATUS`` in the cycle in which bit 11 changes
      - the data word carries the register as it stood in the cycle in which the block hands that word to the output buffer of ``pkt_out``, so a change at the edge that ends that cycle shows in the next read
    * - A write that names ``STATUS``

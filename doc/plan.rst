@@ -480,7 +480,7 @@ Release 1.1 is signed off and its base layers are taped out, so a later release 
      - Ports and registers
      - Reason
    * - 1.2
-     - ``STATUS`` bit 11 (coefficient link held off) is set when a beat waits on ``coef_ready``, is cleared by a run's capture start and is carried in the RUN_DONE word. ``ID`` reads ``0x5344_5032``. The ports, packet formats, other registers, timing budgets and throughput are unchanged, and the RUN_DONE and RUN_ABORTED words carry bit 11 as part of ``STATUS`` (always 0 in RUN_ABORTED).
+     - ``STATUS`` bit 11 (coefficient link held off) is set when a beat waits on ``coef_ready``, is cleared at the end of the run's third cycle and is carried in the RUN_DONE word. ``ID`` reads ``0x5344_5032``. The ports, packet formats, other registers, timing budgets and throughput are unchanged, and the RUN_DONE and RUN_ABORTED words carry bit 11 as part of ``STATUS`` (always 0 in RUN_ABORTED).
      - Software learns that the consumer north of the block slowed a run, which only ``TRAIN_CYCLES`` hints at in release 1.1. The new ID tells the changed block from release 1.1.
    * - 1.3
      - ``STATUS`` bits 3:1 read phase 4 in the cycle in which the training controller has returned to idle and the run controller still waits in training for its done pulse. Release 1.2 parts read phase 3 there, one cycle after phase 4. Nothing else changes, and ``ID`` still reads ``0x5344_5032``.
@@ -506,7 +506,7 @@ The logic is then:
      - Logic
      - Spare cells
    * - flag
-     - a flip-flop on the capture unit's gated clock, next state (flag or wait) and not capture start, reset by the adapter reset
+     - a flip-flop on the capture unit's gated clock, next state (flag or wait) and not ``capture_start``, reset by the adapter reset
      - one flip-flop, an inverter and an AOI21 of the capture unit
    * - wait at the flag
      - the complement of a waiting beat, carried from the link's skid buffer at the north edge through two strong inverters
